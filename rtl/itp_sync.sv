@@ -6,4 +6,16 @@ module itp_sync (
   output logic q
 );
 
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
 endmodule
