@@ -1,0 +1,2333 @@
+module zincite_itp_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import itp_pkg::*;
+  import itp_bench_pkg::*;
+  import itp_page_memory::*;
+  import itp_ref_model::*;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.111;
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic tck = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
+  logic trst_n = 1'b1;
+
+  // Resets fall just after time 0, so that their asynchronous assertion is an edge.
+  initial begin
+    #0.05;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    trst_n = 1'b0;
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #1.0 fab_clk = ~fab_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #20.0 tck = ~tck;
+  end
+
+  // PORTS
+  logic               ftq_valid = 1'b0;
+  logic               ftq_ready;
+  logic [56:12]       ftq_va0 = '0;
+  logic [56:12]       ftq_va1 = '0;
+  logic               ftq_va1_valid = 1'b0;
+  logic [3:0]         ftq_epoch = '0;
+  logic               redir_valid = 1'b0;
+  logic               redir_ready;
+  logic [3:0]         redir_epoch = '0;
+  logic               itlb_req_valid = 1'b0;
+  logic               itlb_req_ready;
+  logic [56:12]       itlb_req_va = '0;
+  logic [11:0]        itlb_req_asid = '0;
+  logic               itlb_rsp_valid;
+  logic               itlb_rsp_ready = 1'b1;
+  logic [56:12]       itlb_rsp_va;
+  logic [11:0]        itlb_rsp_asid;
+  logic [39:0]        itlb_rsp_ppn;
+  logic [7:0]         itlb_rsp_attr;
+  logic               itlb_rsp_size;
+  logic               itlb_rsp_fault;
+  logic               itlb_rsp_retry;
+  logic               itlb_inv_valid = 1'b0;
+  logic               itlb_inv_ready;
+  logic [1:0]         itlb_inv_kind = '0;
+  logic [56:12]       itlb_inv_va = '0;
+  logic [11:0]        itlb_inv_asid = '0;
+  logic               itlb_ctx_valid = 1'b0;
+  logic               itlb_ctx_ready;
+  logic [11:0]        itlb_ctx_asid = '0;
+  logic [39:0]        itlb_ctx_root = '0;
+  logic               l2_req_valid;
+  logic               l2_req_ready;
+  logic [51:6]        l2_req_addr;
+  logic [3:0]         l2_req_id;
+  logic               l2_rsp_valid;
+  logic               l2_rsp_ready;
+  logic [3:0]         l2_rsp_id;
+  logic [511:0]       l2_rsp_data;
+  logic               l2_mrg_valid;
+  logic               l2_mrg_ready;
+  logic [51:6]        l2_mrg_addr;
+  logic [55:0]        l2_mrg_payload;
+  logic               l2_flush_req;
+  logic               l2_flush_ack;
+  logic               ahb_hsel;
+  logic [31:0]        ahb_haddr;
+  logic               ahb_hwrite;
+  logic [1:0]         ahb_htrans;
+  logic [2:0]         ahb_hsize;
+  logic [31:0]        ahb_hwdata;
+  logic               ahb_hready;
+  logic [31:0]        ahb_hrdata;
+  logic               ahb_hreadyout;
+  logic               ahb_hresp;
+  logic               tms;
+  logic               tdi;
+  logic               tdo;
+  logic               test_mode = 1'b0;
+  logic               scan_en = 1'b0;
+  logic [15:0]        scan_in = '0;
+  logic [15:0]        scan_out;
+
+  // DESIGN
+  zincite_itp dut (.*);
+
+  // BENCH STATE
+  bit          monitors_on = 1'b0;
+  bit          core_in_reset = 1'b1;
+  bit          flush_seen = 1'b0;
+  int unsigned reset_cycles = 0;
+  longint      reset_end_cycle = 0;
+  longint      context_cycle = 0;
+  longint      inval_cycle = 0;
+  bit          mbist_window = 1'b0;      // request ports may close
+  bit          mbist_closed_check = 1'b0;  // request ports must be closed
+  bit          fetch_ports_open = 1'b0;
+  bit          fab_in_reset = 1'b1;
+  bit          tap_in_reset = 1'b1;
+  longint      cycle = 0;
+  string       test_name = "basic";
+  int unsigned seed = 1;
+
+  // INVALIDATION AGE
+  int unsigned inv_age = 100;
+  logic        inv_recent;
+
+  always @(posedge core_clk) begin
+    if (itlb_inv_valid === 1'b1 && itlb_inv_ready === 1'b1)
+      inv_age <= 0;
+    else if (inv_age < 100)
+      inv_age <= inv_age + 1;
+  end
+
+  assign inv_recent = inv_age <= 4;
+
+  // BENCH UNITS
+  itp_l2_model u_l2 (
+    .clk            (core_clk),
+    .enable         (monitors_on),
+    .in_reset       (core_in_reset),
+    .inv_recent     (inv_recent),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_ready   (l2_req_ready),
+    .l2_req_addr    (l2_req_addr),
+    .l2_req_id      (l2_req_id),
+    .l2_rsp_valid   (l2_rsp_valid),
+    .l2_rsp_ready   (l2_rsp_ready),
+    .l2_rsp_id      (l2_rsp_id),
+    .l2_rsp_data    (l2_rsp_data),
+    .l2_mrg_valid   (l2_mrg_valid),
+    .l2_mrg_ready   (l2_mrg_ready),
+    .l2_mrg_addr    (l2_mrg_addr),
+    .l2_mrg_payload (l2_mrg_payload),
+    .l2_flush_req   (l2_flush_req),
+    .l2_flush_ack   (l2_flush_ack)
+  );
+
+  itp_itlb_scoreboard u_scoreboard (
+    .clk            (core_clk),
+    .enable         (monitors_on),
+    .in_reset       (core_in_reset),
+    .itlb_req_valid (itlb_req_valid),
+    .itlb_req_ready (itlb_req_ready),
+    .itlb_req_va    (itlb_req_va),
+    .itlb_req_asid  (itlb_req_asid),
+    .itlb_rsp_valid (itlb_rsp_valid),
+    .itlb_rsp_ready (itlb_rsp_ready),
+    .itlb_rsp_va    (itlb_rsp_va),
+    .itlb_rsp_asid  (itlb_rsp_asid),
+    .itlb_rsp_ppn   (itlb_rsp_ppn),
+    .itlb_rsp_attr  (itlb_rsp_attr),
+    .itlb_rsp_size  (itlb_rsp_size),
+    .itlb_rsp_fault (itlb_rsp_fault),
+    .itlb_rsp_retry (itlb_rsp_retry),
+    .itlb_inv_valid (itlb_inv_valid),
+    .itlb_inv_ready (itlb_inv_ready),
+    .itlb_ctx_valid (itlb_ctx_valid),
+    .itlb_ctx_ready (itlb_ctx_ready),
+    .itlb_ctx_asid  (itlb_ctx_asid),
+    .itlb_ctx_root  (itlb_ctx_root)
+  );
+
+  itp_ahb_master u_ahb (
+    .hclk      (fab_clk),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .hwrite    (ahb_hwrite),
+    .htrans    (ahb_htrans),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  itp_tap_driver u_tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  page_memory memory;
+  ref_model   model;
+
+  // ADDRESS PLAN
+  localparam bit [11:0] ASID_A = 12'h005;
+  localparam bit [11:0] ASID_B = 12'h009;
+  localparam bit [11:0] ASID_STRANGER = 12'h007;
+  localparam bit [63:0] LEAF = 64'h67;          // P, RW, US, A, D
+  localparam bit [31:0] REG_ID = 32'h000;
+  localparam bit [31:0] REG_CTRL = 32'h004;
+  localparam bit [31:0] REG_TUNE = 32'h008;
+  localparam bit [31:0] REG_SNAP = 32'h00C;
+  localparam bit [31:0] REG_COUNT = 32'h010;
+  localparam bit [3:0]  IR_IDCODE = 4'b0001;
+  localparam bit [3:0]  IR_MBIST_CTRL = 4'b0100;
+  localparam bit [3:0]  IR_MBIST_STATUS = 4'b0101;
+  localparam bit [3:0]  IR_BYPASS = 4'b1111;
+
+  bit [39:0] root_a;
+  bit [39:0] root_b;
+
+  // RESET TRACKING
+  // The core side counts as in reset from the pin until the L2 flush handshake has ended.
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!core_rst_n) begin
+      core_in_reset <= 1'b1;
+      flush_seen <= 1'b0;
+      reset_cycles <= reset_cycles + 1;
+    end else if (core_in_reset) begin
+      reset_cycles <= 0;
+      if (l2_flush_req === 1'b1)
+        flush_seen <= 1'b1;
+      if (flush_seen && l2_flush_req === 1'b0 && l2_flush_ack === 1'b0) begin
+        core_in_reset <= 1'b0;
+        reset_end_cycle <= cycle;
+      end
+    end
+  end
+
+  // PORT RULES
+  logic [9:0] core_controls;
+  assign core_controls = {ftq_ready, redir_ready, itlb_req_ready, itlb_rsp_valid, itlb_inv_ready, itlb_ctx_ready,
+                          l2_req_valid, l2_rsp_ready, l2_mrg_valid, l2_flush_req};
+
+  always @(posedge core_clk) begin
+    if (monitors_on) begin
+      if (core_in_reset && (core_rst_n || reset_cycles >= 1)) begin
+        if ({ftq_ready, redir_ready, itlb_req_ready, itlb_inv_ready, itlb_ctx_ready, l2_rsp_ready} !== 6'b0)
+          bench_fail($sformatf("a ready output is high while the core logic is in reset (ftq, redir, req, inv, ctx, l2_rsp: %b)",
+                               {ftq_ready, redir_ready, itlb_req_ready, itlb_inv_ready, itlb_ctx_ready, l2_rsp_ready}));
+        if ({itlb_rsp_valid, l2_req_valid, l2_mrg_valid} !== 3'b0)
+          bench_fail("a valid output is high while the core logic is in reset");
+        if (!core_rst_n && l2_flush_req !== 1'b1)
+          bench_fail("l2_flush_req is low while the core reset is asserted");
+      end
+      if (core_rst_n || reset_cycles >= 2)
+        if ($isunknown(core_controls))
+          bench_fail($sformatf("core control outputs unknown after reset: %b", core_controls));
+      // The block leaves reset a few cycles after the handshake, when these first rise.
+      if (core_in_reset)
+        fetch_ports_open <= 1'b0;
+      else if (ftq_ready === 1'b1 && redir_ready === 1'b1)
+        fetch_ports_open <= 1'b1;
+      if (core_rst_n && !core_in_reset && fetch_ports_open && !mbist_window
+          && (ftq_ready !== 1'b1 || redir_ready !== 1'b1 || itlb_ctx_ready !== 1'b1))
+        bench_fail("ftq_ready, redir_ready or itlb_ctx_ready low out of reset and MBIST");
+    end
+  end
+
+  int unsigned fab_reset_cycles = 0;
+  int unsigned tap_reset_cycles = 0;
+
+  always @(posedge fab_clk) begin
+    fab_reset_cycles = fab_rst_n ? 0 : fab_reset_cycles + 1;
+    if (monitors_on && !fab_in_reset && $isunknown({ahb_hreadyout, ahb_hresp}))
+      bench_fail("AHB outputs unknown after the fabric reset");
+    if (monitors_on && fab_reset_cycles >= 3 && ahb_hreadyout !== 1'b0)
+      bench_fail("ahb_hreadyout is not low during the fabric reset");
+  end
+
+  always @(posedge tck) begin
+    tap_reset_cycles = trst_n ? 0 : tap_reset_cycles + 1;
+    if (monitors_on && !tap_in_reset && $isunknown(tdo))
+      bench_fail("tdo unknown after the TAP reset");
+    if (monitors_on && tap_reset_cycles >= 2 && tdo !== 1'b0)
+      bench_fail("tdo is not low during the TAP reset");
+  end
+
+  // ITLB REQUEST DRIVER
+  typedef struct {
+    bit [11:0] asid;
+    bit [44:0] vpn;
+  } offer_t;
+
+  offer_t      offers[$];
+  int unsigned req_gap_pct = 0;
+  int unsigned rsp_ready_pct = 100;
+  bit          workload_on = 1'b0;
+
+  always @(posedge core_clk)
+    if (itlb_req_valid && itlb_req_ready === 1'b1 && !core_in_reset)
+      void'(offers.pop_front());
+
+  // Inputs change just after the rising edge, so that a root clock gate opened by a new request
+  // latches its enable during the low phase.
+  always @(posedge core_clk) begin
+    #0.1;
+    if (workload_on)
+      while (offers.size() < 2)
+        offers.push_back(workload_next());
+    if (offers.size() > 0 && (itlb_req_valid || $urandom_range(99, 0) >= req_gap_pct)) begin
+      itlb_req_valid = 1'b1;
+      itlb_req_va = offers[0].vpn;
+      itlb_req_asid = offers[0].asid;
+    end else begin
+      itlb_req_valid = 1'b0;
+    end
+    itlb_rsp_ready = $urandom_range(99, 0) < rsp_ready_pct;
+  end
+
+  // CONTEXT, INVALIDATION AND REDIRECT DRIVERS
+  typedef struct {
+    bit [11:0] asid;
+    bit [39:0] root;
+  } context_t;
+
+  typedef struct {
+    bit [1:0]  kind;
+    bit [44:0] vpn;
+    bit [11:0] asid;
+  } inval_t;
+
+  context_t contexts[$];
+  inval_t   invals[$];
+  bit [3:0] redirects[$];
+
+  always @(posedge core_clk) begin
+    if (itlb_ctx_valid && itlb_ctx_ready === 1'b1 && !core_in_reset) begin
+      void'(contexts.pop_front());
+      context_cycle = cycle;
+    end
+    if (itlb_inv_valid && itlb_inv_ready === 1'b1 && !core_in_reset) begin
+      void'(invals.pop_front());
+      inval_cycle = cycle;
+    end
+    if (redir_valid && redir_ready === 1'b1 && !core_in_reset)
+      void'(redirects.pop_front());
+    #0.1;
+    itlb_ctx_valid = contexts.size() > 0;
+    if (contexts.size() > 0) begin
+      itlb_ctx_asid = contexts[0].asid;
+      itlb_ctx_root = contexts[0].root;
+    end
+    itlb_inv_valid = invals.size() > 0;
+    if (invals.size() > 0) begin
+      itlb_inv_kind = invals[0].kind;
+      itlb_inv_va = invals[0].vpn;
+      itlb_inv_asid = invals[0].asid;
+    end
+    redir_valid = redirects.size() > 0;
+    if (redirects.size() > 0)
+      redir_epoch = redirects[0];
+  end
+
+  // RESET DRIVERS
+  // Each reset pin follows its request a fraction of a period after an edge of its own clock,
+  // so it is asserted and released between edges.
+  bit core_reset_on = 1'b1;
+  bit fab_reset_on = 1'b1;
+  bit tap_reset_on = 1'b1;
+
+  always @(posedge core_clk)
+    if (core_rst_n == core_reset_on) begin
+      #(period_ns * 0.37);
+      core_rst_n = !core_reset_on;
+    end
+
+  always @(posedge fab_clk)
+    if (fab_rst_n == fab_reset_on) begin
+      #0.3;
+      fab_rst_n = !fab_reset_on;
+    end
+
+  always @(posedge tck)
+    if (trst_n == tap_reset_on) begin
+      #3.0;
+      trst_n = !tap_reset_on;
+    end
+
+  // FETCH TARGET QUEUE DRIVER
+  bit [3:0] epoch = 4'd0;
+
+  typedef struct {
+    bit [44:0] va0;
+    bit [44:0] va1;
+    bit        va1_valid;
+    bit [3:0]  epoch;
+  } beat_t;
+
+  beat_t beats[$];
+
+  always @(posedge core_clk)
+    if (ftq_valid && ftq_ready === 1'b1 && !core_in_reset)
+      void'(beats.pop_front());
+
+  always @(posedge core_clk) begin
+    #0.1;
+    ftq_valid = beats.size() > 0;
+    if (beats.size() > 0) begin
+      ftq_va0 = beats[0].va0;
+      ftq_va1 = beats[0].va1;
+      ftq_va1_valid = beats[0].va1_valid;
+      ftq_epoch = beats[0].epoch;
+    end
+  end
+
+  // The model takes the reset context of the block when the reset pin falls.
+  always @(negedge core_rst_n)
+    if (monitors_on) begin
+      model.set_context(12'h000, 40'h0);
+      model.forget_record();
+    end
+
+  // EXPECTED MERGES
+  typedef struct {
+    bit [45:0] line;
+    bit [55:0] payload;
+  } merge_expect_t;
+
+  merge_expect_t merges_expected[$];
+
+  // BACKGROUND TRAFFIC
+  bit traffic_on = 1'b0;
+
+  // MBIST END
+  // The first request port that rises after MBIST closed them marks its end.
+  longint      reopen_cycle = 0;
+  int unsigned reads_before_reopen = 0;
+
+  always @(posedge core_clk)
+    if (mbist_closed_check && {itlb_req_ready, itlb_inv_ready, itlb_ctx_ready, ftq_ready, redir_ready} != 5'b0) begin
+      reopen_cycle = cycle;
+      reads_before_reopen = u_l2.reads_total;
+      mbist_closed_check = 1'b0;
+    end
+
+  // RANDOM STRESS
+  bit [44:0] stress_pages[$];
+  bit        stress_remappable [bit [44:0]];
+  bit        fetch_on = 1'b0;
+
+  // SUSTAINED WORKLOAD
+  // L2 reads are served at a fixed latency of 20 core cycles. A request is offered in every cycle
+  // of the load window: hits on 128 pre-warmed pages, and one cold page in 16 while fewer than
+  // WORKLOAD_MISSES demand misses are outstanding. Hot pages sit in way-0 sets 0 to 127 and way-1
+  // sets 128 to 255. Cold, fetch and delta pages use way-0 sets 128 to 255 and way-1 sets 1 to 17,
+  // so no fill can evict a hot page.
+  localparam int WORKLOAD_LATENCY = 20;
+  localparam int WORKLOAD_WINDOW = 2000;
+  localparam int WORKLOAD_IDLE = 1000;
+  localparam int WORKLOAD_MISSES = 4;
+
+  bit [44:0]   hot_pages[$];
+  bit [44:0]   cold_pages[$];
+  int unsigned cold_next = 0;
+  bit          side_traffic_on = 1'b0;
+
+  function automatic offer_t workload_next();
+    offer_t item;
+    int     cold_out = 0;
+    foreach (u_scoreboard.outstanding[i])
+      if (!u_scoreboard.outstanding[i].hot)
+        cold_out++;
+    foreach (offers[i])
+      if (!u_scoreboard.hot.exists({offers[i].asid, offers[i].vpn}))
+        cold_out++;
+    item.asid = ASID_A;
+    if (cold_out < WORKLOAD_MISSES && $urandom_range(15, 0) == 0 && cold_next < cold_pages.size()) begin
+      item.vpn = cold_pages[cold_next];
+      cold_next++;
+    end else begin
+      item.vpn = hot_pages[$urandom_range(hot_pages.size() - 1, 0)];
+    end
+    return item;
+  endfunction
+
+  // TEST STEPS
+  // Steps are static methods, so each is compiled once rather than at every call.
+  class bench;
+    static function automatic bit [44:0] vpn_at(int i5, int i4, int i3, int i2, int i1);
+      return {9'(i5), 9'(i4), 9'(i3), 9'(i2), 9'(i1)};
+    endfunction
+
+    static function automatic bit [39:0] ppn_for(bit [11:0] asid, bit [44:0] vpn);
+      return {4'h8, asid[3:0], vpn[31:0]};
+    endfunction
+
+    static function automatic bit [39:0] root_for(bit [11:0] asid);
+      return (asid == ASID_B) ? root_b : root_a;
+    endfunction
+
+    static function automatic void map4k(bit [11:0] asid, bit [44:0] vpn, bit [63:0] flags = LEAF);
+      memory.map_page(root_for(asid), vpn, 1, ppn_for(asid, vpn), flags);
+    endfunction
+
+    static function automatic void map2m(bit [11:0] asid, bit [44:0] vpn, bit [63:0] flags = LEAF);
+      bit [39:0] ppn = ppn_for(asid, vpn);
+      memory.map_page(root_for(asid), vpn, 2, {ppn[39:9], 9'b0}, flags);
+    endfunction
+
+    static function automatic void map1g(bit [11:0] asid, bit [44:0] vpn, bit [63:0] flags = LEAF);
+      bit [39:0] ppn = ppn_for(asid, vpn);
+      memory.map_page(root_for(asid), vpn, 3, {ppn[39:18], 18'b0}, flags);
+    endfunction
+
+    static function automatic bit [45:0] leaf_of(bit [11:0] asid, bit [44:0] vpn);
+      return memory.leaf_line(root_for(asid), vpn);
+    endfunction
+
+    static function automatic xlate_t expected(bit [11:0] asid, bit [44:0] vpn);
+      return model.translate(root_for(asid), vpn);
+    endfunction
+
+    static task automatic offer(bit [11:0] asid, bit [44:0] vpn);
+      offer_t item;
+      item.asid = asid;
+      item.vpn = vpn;
+      offers.push_back(item);
+    endtask
+
+    static task automatic wait_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    // Every offered request accepted and answered.
+    static task automatic drain(string what, int limit = 4000);
+      int waited = 0;
+      while ((offers.size() > 0 || u_scoreboard.outstanding.size() > 0) && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= limit)
+        bench_fail($sformatf("%s: %0d requests not offered and %0d not answered after %0d cycles", what,
+                             offers.size(), u_scoreboard.outstanding.size(), limit));
+    endtask
+
+    static task automatic ask(bit [11:0] asid, bit [44:0] vpn, output xlate_t result, output int unsigned latency);
+      int unsigned prior = u_scoreboard.responses(asid, vpn);
+      int          waited = 0;
+      offer(asid, vpn);
+      while (u_scoreboard.responses(asid, vpn) == prior && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 3000) begin
+        bench_fail($sformatf("no response for asid %h vpn %h", asid, vpn));
+        result = '0;
+        latency = 0;
+        return;
+      end
+      result = u_scoreboard.last_result[{asid, vpn}];
+      latency = u_scoreboard.last_latency[{asid, vpn}];
+    endtask
+
+    // A hit answers in four cycles and reads nothing from the L2.
+    static task automatic expect_hit(bit [11:0] asid, bit [44:0] vpn, string what);
+      xlate_t      result;
+      int unsigned latency;
+      int unsigned reads = u_l2.reads_total;
+      wait_cycles(2);
+      ask(asid, vpn, result, latency);
+      if (u_l2.reads_total != reads || latency != 4)
+        bench_fail($sformatf("%s: expected a hit, saw %0d L2 reads and latency %0d", what, u_l2.reads_total - reads, latency));
+    endtask
+
+    // A miss reads the expected number of lines (any number when reads is negative).
+    static task automatic expect_walk(bit [11:0] asid, bit [44:0] vpn, int reads, string what);
+      xlate_t      result;
+      int unsigned latency;
+      int unsigned prior = u_l2.reads_total;
+      ask(asid, vpn, result, latency);
+      if (reads < 0 && u_l2.reads_total == prior)
+        bench_fail($sformatf("%s: expected a walk, saw no L2 read", what));
+      if (reads >= 0 && u_l2.reads_total - prior != reads)
+        bench_fail($sformatf("%s: expected %0d L2 reads, saw %0d", what, reads, u_l2.reads_total - prior));
+    endtask
+
+    static task automatic expect_result(bit [11:0] asid, bit [44:0] vpn, xlate_t want, string what);
+      xlate_t      result;
+      int unsigned latency;
+      ask(asid, vpn, result, latency);
+      if (!xlate_same(result, want))
+        bench_fail($sformatf("%s: got %s, expected %s", what, xlate_text(result), xlate_text(want)));
+    endtask
+
+    // CONTEXT AND INVALIDATION DRIVERS
+    static task automatic send_context(bit [11:0] asid, bit [39:0] root);
+      context_t item;
+      int       waited = 0;
+      item.asid = asid;
+      item.root = root;
+      contexts.push_back(item);
+      while (contexts.size() > 0 && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 5000)
+        bench_fail("itlb_ctx never accepted");
+    endtask
+
+    static task automatic invalidate(bit [1:0] kind, bit [44:0] vpn, bit [11:0] asid);
+      inval_t item;
+      int     waited = 0;
+      item.kind = kind;
+      item.vpn = vpn;
+      item.asid = asid;
+      invals.push_back(item);
+      while (invals.size() > 0 && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 5000)
+        bench_fail("itlb_inv never accepted");
+      model.forget_record();
+    endtask
+
+    static task automatic ftq_push(bit [44:0] va0, bit [44:0] va1, bit va1_valid, bit [3:0] beat_epoch);
+      beat_t beat;
+      beat.va0 = va0;
+      beat.va1 = va1;
+      beat.va1_valid = va1_valid;
+      beat.epoch = beat_epoch;
+      beats.push_back(beat);
+    endtask
+
+    static task automatic ftq_send(bit [44:0] va0, bit [44:0] va1, bit va1_valid, bit [3:0] beat_epoch);
+      int waited = 0;
+      ftq_push(va0, va1, va1_valid, beat_epoch);
+      while (beats.size() > 0 && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 5000)
+        bench_fail("FTQ beat never accepted");
+    endtask
+
+    static task automatic redirect(bit [3:0] new_epoch);
+      int waited = 0;
+      redirects.push_back(new_epoch);
+      while (redirects.size() > 0 && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 5000)
+        bench_fail("redirect never accepted");
+      epoch = new_epoch;
+    endtask
+
+    // REGISTER ACCESS
+    static task automatic reg_read(bit [31:0] addr, output bit [31:0] data);
+      bit error;
+      u_ahb.read(addr, data, error);
+      if (error)
+        bench_fail($sformatf("AHB read of %h gave an ERROR response", addr));
+    endtask
+
+    static task automatic reg_write(bit [31:0] addr, bit [31:0] data);
+      bit error;
+      u_ahb.write(addr, data, error);
+      if (error)
+        bench_fail($sformatf("AHB write of %h gave an ERROR response", addr));
+    endtask
+
+    static task automatic reg_expect(bit [31:0] addr, bit [31:0] want, string what);
+      bit [31:0] data;
+      reg_read(addr, data);
+      if (data != want)
+        bench_fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, want));
+    endtask
+
+    static task automatic config_wait();
+      bit [31:0] data;
+      int        polls = 0;
+      do begin
+        reg_read(REG_SNAP, data);
+        polls++;
+      end while (data[1] && polls < 200);
+      if (data[1])
+        bench_fail("configuration send stays busy");
+      wait_cycles(8);
+    endtask
+
+    static task automatic set_ctrl(bit lookahead, bit delta, bit learn);
+      reg_write(REG_CTRL, {29'b0, learn, delta, lookahead});
+      config_wait();
+      model.learn_en = learn;
+    endtask
+
+    static task automatic set_tune(bit [1:0] thresh, bit [1:0] depth, bit [3:0] limit);
+      reg_write(REG_TUNE, {20'b0, limit, 2'b0, depth, 2'b0, thresh});
+      config_wait();
+    endtask
+
+    static task automatic snapshot(output bit [31:0] counts[8]);
+      bit [31:0] data;
+      int        polls = 0;
+      reg_write(REG_SNAP, 32'd1);
+      do begin
+        reg_read(REG_SNAP, data);
+        polls++;
+      end while (data[0] && polls < 200);
+      if (data[0])
+        bench_fail("counter snapshot stays busy");
+      for (int i = 0; i < 8; i++)
+        reg_read(REG_COUNT + 32'(4 * i), counts[i]);
+    endtask
+
+    // TAP ACCESS
+    static task automatic tap_read_idcode(string what);
+      bit [3:0]  captured;
+      bit [63:0] data;
+      u_tap.shift_ir(IR_IDCODE, captured);
+      u_tap.shift_dr(32, 64'd0, data);
+      if (data[31:0] != 32'h0171_7001)
+        bench_fail($sformatf("%s: IDCODE reads %h", what, data[31:0]));
+    endtask
+
+    static task automatic mbist_status(output bit done, output bit [11:0] fail);
+      bit [3:0]  captured;
+      bit [63:0] data;
+      u_tap.shift_ir(IR_MBIST_STATUS, captured);
+      u_tap.shift_dr(13, 64'd0, data);
+      done = data[0];
+      fail = data[12:1];
+    endtask
+
+    // MBIST_CTRL captures the level it holds, which must be the other one.
+    static task automatic mbist_start_level(bit level);
+      bit [3:0]  captured;
+      bit [63:0] data;
+      u_tap.shift_ir(IR_MBIST_CTRL, captured);
+      u_tap.shift_dr(1, {63'd0, level}, data);
+      if (data[0] == level)
+        bench_fail($sformatf("MBIST_CTRL captured %0d before %0d was written", data[0], level));
+    endtask
+
+    // BRING-UP
+    // Every reset is held over a few edges of every clock, because a flop that starts in its
+    // reset state sees no reset edge and keeps its start value until its clock runs.
+    static task automatic bring_up();
+      int waited = 0;
+      wait_cycles(4);
+      monitors_on = 1'b1;
+      repeat (3)
+        @(posedge tck);
+      fab_reset_on = 1'b0;
+      tap_reset_on = 1'b0;
+      core_reset_on = 1'b0;
+      while ((core_in_reset || itlb_req_ready !== 1'b1) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        bench_fail("itlb_req_ready never rose after the power-up reset");
+      fab_in_reset = 1'b0;
+      tap_in_reset = 1'b0;
+      u_tap.logic_reset();
+      send_context(ASID_A, root_a);
+    endtask
+
+    // Core reset alone, asserted between clock edges. Returns when the flush handshake has ended.
+    static task automatic pulse_core_reset(int cycles);
+      int waited = 0;
+      core_reset_on = 1'b1;
+      while (core_rst_n !== 1'b0)
+        @(posedge core_clk);
+      wait_cycles(cycles);
+      core_reset_on = 1'b0;
+      while ((core_rst_n !== 1'b1 || core_in_reset) && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 3000)
+        bench_fail("the L2 flush handshake never ended after the core reset");
+    endtask
+
+    // DIRECTED: WALKS, HITS, JOINS, PAGE SIZES, FAULTS AND PERMISSIONS
+    static task automatic test_basic();
+      bit [44:0] p1 = vpn_at(1, 0, 0, 0, 0);
+      bit [44:0] p2 = vpn_at(1, 0, 0, 0, 1);
+      bit [44:0] p3 = vpn_at(1, 0, 0, 1, 0);
+      bit [44:0] p4 = vpn_at(1, 0, 1, 0, 0);
+      bit [44:0] p5 = vpn_at(1, 1, 0, 0, 0);
+      bit [44:0] join_page = vpn_at(1, 0, 0, 0, 2);
+      bit [44:0] miss_page = vpn_at(1, 0, 0, 0, 4);
+      bit [44:0] page_a0 = vpn_at(1, 0, 0, 0, 20);
+      bit [44:0] big2m = vpn_at(1, 0, 2, 5, 7);
+      bit [44:0] big1g = vpn_at(1, 0, 3, 7, 5);
+      bit [44:0] perm1 = vpn_at(6, 0, 0, 0, 0);
+      bit [44:0] perm2 = vpn_at(6, 0, 0, 0, 1);
+      bit [44:0] nearby[3];
+      bit [44:0] global_page = vpn_at(1, 0, 0, 11, 77);
+      bit [63:0] entry;
+      xlate_t    want;
+      int unsigned retries;
+
+      set_ctrl(1'b0, 1'b0, 1'b0);
+      for (int i = 0; i < 3; i++) begin
+        nearby[i] = vpn_at(1, 0, 0, 7 + i, 40 + i);
+        map4k(ASID_A, nearby[i]);
+      end
+      map4k(ASID_A, p1);
+      map4k(ASID_A, p2);
+      map4k(ASID_A, p3);
+      map4k(ASID_A, p4);
+      map4k(ASID_A, p5);
+      map4k(ASID_A, join_page);
+      map4k(ASID_A, miss_page);
+      map4k(ASID_A, vpn_at(1, 0, 0, 0, 3));
+      map4k(ASID_A, page_a0, 64'h07);
+      map2m(ASID_A, big2m);
+      map1g(ASID_A, big1g);
+      map4k(ASID_B, p1);
+
+      // walks from every level of the walk caches, each followed by a hit
+      expect_walk(ASID_A, p1, 5, "walk from the root");
+      expect_hit(ASID_A, p1, "hit p1");
+      expect_walk(ASID_A, p2, 1, "walk from a PDE-level hit");
+      expect_hit(ASID_A, p2, "hit p2");
+      expect_walk(ASID_A, p3, 2, "walk from a PDPTE-level hit");
+      expect_hit(ASID_A, p3, "hit p3");
+      expect_walk(ASID_A, p4, 3, "walk from a PML4E-level hit");
+      expect_hit(ASID_A, p4, "hit p4");
+      expect_walk(ASID_A, p5, 5, "walk from the root after a PML4E-level miss");
+      expect_hit(ASID_A, p5, "hit p5");
+      expect_walk(ASID_A, nearby[0], -1, "warm a page for the hits");
+      expect_walk(ASID_A, nearby[1], -1, "warm a page for the hits");
+
+      // more upper-level tables than the PML4E- and PDPTE-level caches hold, twice round
+      for (int i = 0; i < 20; i++)
+        map4k(ASID_A, vpn_at(1, 2 + i, 3 + i, 0, 0));
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 20; i++)
+          offer(ASID_A, vpn_at(1, 2 + i, 3 + i, 0, 0));
+        drain("walk-cache replacement");
+        invalidate(INV_VA, vpn_at(1, 2, 3, 0, 1), '0);
+      end
+
+      // two requests for one page share one walk
+      begin
+        int unsigned reads = u_l2.reads_of_line(leaf_of(ASID_A, join_page));
+        offer(ASID_A, join_page);
+        wait_reads(leaf_of(ASID_A, join_page), reads + 1, "join");
+        offer(ASID_A, join_page);
+        drain("join");
+        if (u_l2.reads_of_line(leaf_of(ASID_A, join_page)) - reads != 1)
+          bench_fail("two requests for one page did not share one walk");
+      end
+
+      // a miss is overtaken by the hits behind it
+      u_l2.latency_min = 40;
+      u_l2.latency_max = 40;
+      offer(ASID_A, miss_page);
+      offer(ASID_A, nearby[0]);
+      offer(ASID_A, nearby[1]);
+      offer(ASID_A, nearby[0]);
+      drain("miss then hits");
+      if (u_scoreboard.last_latency[{ASID_A, nearby[1]}] != 4 || u_scoreboard.last_latency[{ASID_A, miss_page}] < 40)
+        bench_fail("hits behind a miss were not answered ahead of it");
+      u_l2.latency_min = 20;
+      u_l2.latency_max = 20;
+
+      // 2 MB and 1 GB leaves
+      want = expected(ASID_A, big2m);
+      if (!want.size || want.ppn[8:0] != 0)
+        bench_fail("reference model: 2 MB leaf");
+      expect_walk(ASID_A, big2m, -1, "2 MB leaf");
+      expect_hit(ASID_A, vpn_at(1, 0, 2, 5, 300), "hit in a 2 MB page");
+      want = expected(ASID_A, big1g);
+      if (!want.size || want.ppn[17:9] != 9'd7)
+        bench_fail("reference model: 1 GB leaf");
+      expect_walk(ASID_A, big1g, -1, "1 GB leaf");
+      expect_hit(ASID_A, vpn_at(1, 0, 3, 7, 100), "hit in the 2 MB part of a 1 GB page");
+      expect_walk(ASID_A, vpn_at(1, 0, 3, 8, 0), -1, "another 2 MB part of a 1 GB page");
+
+      // faults at each level
+      memory.set_entry(root_a, vpn_at(4, 2, 0, 0, 0), 4, 64'h0000_0000_0123_40A7);
+      memory.set_entry(root_a, vpn_at(5, 0, 0, 0, 0), 5, 64'h0000_0000_0123_40A7);
+      void'(memory.table_at(root_a, vpn_at(1, 0, 5, 0, 0), 3));
+      want = model.retry_result();
+      want.retry = 1'b0;
+      want.fault = 1'b1;
+      expect_result(ASID_A, vpn_at(3, 0, 0, 0, 0), want, "PML5E not present");
+      expect_result(ASID_A, vpn_at(1, 0, 5, 0, 0), want, "PDPTE not present");
+      expect_result(ASID_A, vpn_at(1, 0, 0, 0, 9), want, "PTE not present");
+      expect_result(ASID_A, vpn_at(4, 2, 0, 0, 0), want, "PS set in a PML4E");
+      expect_result(ASID_A, vpn_at(5, 0, 0, 0, 0), want, "PS set in a PML5E");
+      expect_walk(ASID_A, vpn_at(1, 0, 0, 0, 9), 1, "a fault is never installed");
+
+      // permissions combine from root to leaf
+      memory.map_page(root_a, perm1, 1, ppn_for(ASID_A, perm1), 64'h12F);
+      memory.map_page(root_a, perm2, 1, ppn_for(ASID_A, perm2), 64'h8000_0000_0000_0077);
+      entry = memory.get_entry(root_a, perm1, 4);
+      memory.set_entry(root_a, perm1, 4, entry & ~64'h2);
+      entry = memory.get_entry(root_a, perm1, 3);
+      memory.set_entry(root_a, perm1, 3, entry & ~64'h4);
+      entry = memory.get_entry(root_a, perm1, 5);
+      memory.set_entry(root_a, perm1, 5, entry | 64'h8000_0000_0000_0000);
+      want = expected(ASID_A, perm1);
+      if (want.attr != 8'hD4)
+        bench_fail($sformatf("reference model: combined attributes %h", want.attr));
+      expect_walk(ASID_A, perm1, -1, "combined permissions");
+      expect_hit(ASID_A, perm1, "hit keeps the combined permissions");
+      expect_walk(ASID_A, perm2, -1, "leaf PCD and XD");
+
+      // A = 0 leaf is answered and never installed
+      expect_walk(ASID_A, page_a0, 1, "A = 0 leaf");
+      expect_walk(ASID_A, page_a0, 1, "A = 0 leaf again");
+
+      // A global entry answers every ASID, from the fill buffer and from the prefetch TLB. Hits on
+      // other pages in every cycle keep the fill in the buffer.
+      memory.map_page(root_a, global_page, 1, ppn_for(ASID_A, global_page), LEAF | 64'h100);
+      retries = u_scoreboard.retries;
+      offer(ASID_A, global_page);
+      for (int i = 0; i < 120; i++)
+        if (i >= 90 && i % 10 == 0)
+          offer(ASID_STRANGER, global_page);
+        else
+          offer(ASID_A, nearby[i % 2]);
+      drain("global page in another ASID");
+      wait_cycles(40);
+      offer(ASID_STRANGER, global_page);
+      drain("global page in another ASID");
+      if (u_scoreboard.retries != retries)
+        bench_fail("a global entry did not answer a request of another ASID");
+
+      // ASID other than the context
+      expect_result(ASID_STRANGER, p1, model.retry_result(), "request of another ASID");
+      expect_walk(ASID_A, nearby[2], -1, "warm a page across the context switch");
+      send_context(ASID_B, root_b);
+      expect_walk(ASID_B, p1, -1, "same VA in a second address space");
+      offer(ASID_A, p1);
+      drain("old ASID after a context switch");
+      send_context(ASID_A, root_a);
+      expect_hit(ASID_A, nearby[2], "hit after switching back");
+    endtask
+
+    static function automatic bit [44:0] page_in(bit [39:0] region, int page);
+      return {region, 5'(page)};
+    endfunction
+
+    static function automatic void map_region(bit [11:0] asid, bit [39:0] region);
+      for (int k = 0; k < 32; k++)
+        map4k(asid, page_in(region, k));
+    endfunction
+
+    static function automatic bit [55:0] slot(int index, bit [1:0] confidence, bit [15:0] delta);
+      return 56'({confidence, delta}) << (18 * index);
+    endfunction
+
+    static function automatic int unsigned region_line_reads(bit [11:0] asid, bit [39:0] region);
+      int unsigned total = 0;
+      for (int line = 0; line < 4; line++)
+        total += u_l2.reads_of_line(leaf_of(asid, page_in(region, 8 * line)));
+      return total;
+    endfunction
+
+    static function automatic bit region_read_whole(bit [11:0] asid, bit [39:0] region);
+      for (int line = 0; line < 4; line++)
+        if (u_l2.reads_of_line(leaf_of(asid, page_in(region, 8 * line))) == 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    static task automatic wait_reads(bit [45:0] line, int unsigned count, string what);
+      int waited = 0;
+      while (u_l2.reads_of_line(line) < count && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        bench_fail($sformatf("%s: line %h never read", what, line));
+    endtask
+
+    static task automatic wait_outstanding(int unsigned count, string what);
+      int waited = 0;
+      while (u_l2.outstanding() < count && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        bench_fail($sformatf("%s: %0d L2 reads outstanding, expected %0d", what, u_l2.outstanding(), count));
+    endtask
+
+    static task automatic wait_offers_taken();
+      int waited = 0;
+      while (offers.size() > 0 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_cycles(2);
+    endtask
+
+    // DIRECTED: REVIEW FINDINGS
+    // R6 is checked in +test=regs_mbist and R8 in +test=reset_core (and by the X monitor in every run).
+    // R9 to R13 are shift, capture, power and layout matters that the bench cannot see at the ports:
+    // R9 and R11 are covered by shift-mode timing and the netlist shift simulation, R10 by the power
+    // runs on this workload, R12 by capture-mode timing and R13 by the shift-mode clock arrival report.
+    static task automatic test_review();
+      set_ctrl(1'b0, 1'b0, 1'b0);
+      review_r1();
+      review_r2();
+      review_r3();
+      review_r7();
+      review_r5();
+      review_r4();
+    endtask
+
+    // R1: two ASIDs map one VA to different PPNs, with a context switch while a walk of the
+    // old ASID is in flight and another demand of it waits in the demand queue.
+    static task automatic review_r1();
+      bit [44:0] common_page = vpn_at(7, 1, 0, 0, 0);
+      bit [44:0] queued = vpn_at(7, 1, 0, 0, 8);
+      xlate_t    result;
+
+      map4k(ASID_A, common_page);
+      map4k(ASID_B, common_page);
+      map4k(ASID_A, queued);
+      map4k(ASID_B, queued);
+      for (int i = 0; i < NUM_WALKERS - 1; i++)
+        map4k(ASID_A, vpn_at(7, 2, 0, i, 0));
+      map4k(ASID_A, vpn_at(7, 1, 0, 0, 16));
+      expect_walk(ASID_A, vpn_at(7, 1, 0, 0, 16), -1, "R1 table warm-up");
+
+      u_l2.hold_all = 1'b1;
+      offer(ASID_A, common_page);
+      for (int i = 0; i < NUM_WALKERS - 1; i++)
+        offer(ASID_A, vpn_at(7, 2, 0, i, 0));
+      wait_outstanding(NUM_WALKERS, "R1 every walker busy");
+      offer(ASID_A, queued);
+      wait_offers_taken();
+      wait_cycles(10);
+      send_context(ASID_B, root_b);
+      wait_cycles(5);
+      u_l2.hold_all = 1'b0;
+      drain("R1");
+
+      result = u_scoreboard.last_result[{ASID_A, queued}];
+      if (!result.retry)
+        bench_fail($sformatf("R1: demand queued across the context switch got %s, expected retry", xlate_text(result)));
+      result = u_scoreboard.last_result[{ASID_A, common_page}];
+      if (!xlate_same(result, expected(ASID_A, common_page)))
+        bench_fail($sformatf("R1: walk dispatched before the switch got %s", xlate_text(result)));
+      expect_result(ASID_B, common_page, expected(ASID_B, common_page), "R1 same VA in the new ASID");
+      offer(ASID_A, common_page);
+      offer(ASID_A, queued);
+      drain("R1 old ASID after the switch");
+      send_context(ASID_A, root_a);
+      expect_result(ASID_A, queued, expected(ASID_A, queued), "R1 old ASID back in context");
+      expect_result(ASID_A, common_page, expected(ASID_A, common_page), "R1 old ASID hit");
+    endtask
+
+    // R2: one miss followed by hits, matched by VPN and ASID.
+    static task automatic review_r2();
+      bit [44:0] miss = vpn_at(7, 3, 0, 0, 0);
+      bit [44:0] hit0 = vpn_at(7, 3, 0, 1, 0);
+      bit [44:0] hit1 = vpn_at(7, 3, 0, 1, 1);
+      map4k(ASID_A, miss);
+      map4k(ASID_A, hit0);
+      map4k(ASID_A, hit1);
+      expect_walk(ASID_A, hit0, -1, "R2 warm-up");
+      expect_walk(ASID_A, hit1, -1, "R2 warm-up");
+      wait_cycles(20);
+      u_l2.latency_min = 60;
+      u_l2.latency_max = 60;
+      offer(ASID_A, miss);
+      offer(ASID_A, hit0);
+      offer(ASID_A, hit1);
+      offer(ASID_A, hit0);
+      drain("R2");
+      u_l2.latency_min = 20;
+      u_l2.latency_max = 20;
+      if (u_scoreboard.last_latency[{ASID_A, hit1}] != 4 || u_scoreboard.last_latency[{ASID_A, miss}] < 60)
+        bench_fail("R2: hits behind a miss were not answered ahead of it");
+    endtask
+
+    // R3: a second demand for a page placed from 4 cycles prior to 5 cycles after the final line
+    // response of its walk gets one correct answer and starts no second walk.
+    static task automatic review_r3();
+      bit [44:0] base = vpn_at(7, 4, 0, 0, 0);
+      map4k(ASID_A, base);
+      expect_walk(ASID_A, base, -1, "R3 warm-up");
+      for (int offset = -4; offset <= 5; offset++) begin
+        bit [44:0]   page = vpn_at(7, 4, 0, 0, 8 * (offset + 6));
+        bit [45:0]   line;
+        int unsigned answers = u_scoreboard.responses(ASID_A, page);
+        map4k(ASID_A, page);
+        line = leaf_of(ASID_A, page);
+        u_l2.hold_lines.push_back(line);
+        offer(ASID_A, page);
+        wait_reads(line, 1, "R3 first demand");
+        wait_cycles(25);
+        if (offset <= 0) begin
+          offer(ASID_A, page);
+          wait_cycles(-offset);
+          u_l2.hold_lines.delete();
+        end else begin
+          u_l2.hold_lines.delete();
+          wait_cycles(offset);
+          offer(ASID_A, page);
+        end
+        drain("R3");
+        if (u_l2.reads_of_line(line) != 1)
+          bench_fail($sformatf("R3: offset %0d started a second walk", offset));
+        if (u_scoreboard.responses(ASID_A, page) != answers + 2)
+          bench_fail($sformatf("R3: offset %0d gave %0d answers to two requests", offset,
+                               u_scoreboard.responses(ASID_A, page) - answers));
+      end
+    endtask
+
+    // R7: ASID sweep while a stale demand restarts on a PDE-level set that the sweep has not reached.
+    static task automatic review_r7();
+      bit [44:0] page = vpn_at(10, 0, 0, 100, 0);
+      bit [44:0] other = vpn_at(10, 0, 0, 100, 8);
+      bit [39:0] new_table;
+      bit [45:0] old_line;
+      map4k(ASID_A, page);
+      map4k(ASID_A, other);
+      expect_walk(ASID_A, page, -1, "R7 warm-up");
+      old_line = leaf_of(ASID_A, other);
+
+      new_table = memory.alloc_table();
+      memory.write_pte(page_memory::entry_pa(new_table, page, 1), {12'h0, ppn_for(ASID_A, page) ^ 40'h5_5000, 12'h067});
+      memory.write_pte(page_memory::entry_pa(new_table, other, 1), {12'h0, ppn_for(ASID_A, other) ^ 40'h5_5000, 12'h067});
+
+      u_l2.hold_lines.push_back(old_line);
+      offer(ASID_A, other);
+      wait_reads(old_line, 1, "R7 leaf read from the old table");
+      memory.set_entry(root_a, page, 2, {12'h0, new_table, 12'h027});
+      invalidate(INV_ASID, '0, ASID_A);
+      u_l2.hold_lines.delete();
+      drain("R7 restarted demand");
+      if (!xlate_same(u_scoreboard.last_result[{ASID_A, other}], expected(ASID_A, other)))
+        bench_fail($sformatf("R7: restarted demand got %s, expected %s",
+                             xlate_text(u_scoreboard.last_result[{ASID_A, other}]), xlate_text(expected(ASID_A, other))));
+      expect_result(ASID_A, page, expected(ASID_A, page), "R7 page after the sweep");
+      expect_result(ASID_A, other, expected(ASID_A, other), "R7 restarted page later");
+    endtask
+
+    // R5: demands A page 13, then B page 20 and C page 9, where only B's third leaf line carries
+    // the delta to C.
+    static task automatic review_r5();
+      bit [39:0] region_a = vpn_at(9, 0, 0, 0, 0) >> 5;
+      bit [39:0] region_b = region_a + 40;
+      bit [39:0] region_c = region_b - 7;
+      set_ctrl(1'b0, 1'b1, 1'b0);
+      map4k(ASID_A, page_in(region_a, 13));
+      map_region(ASID_A, region_b);
+      map_region(ASID_A, region_c);
+      memory.set_payload(root_a, page_in(region_a, 13), slot(0, 2'd3, 16'd40));
+      memory.set_payload(root_a, page_in(region_b, 16), slot(1, 2'd2, -16'sd7));
+      expect_walk(ASID_A, page_in(region_a, 13), -1, "R5 demand in A");
+      wait_cycles(400);
+      if (!region_read_whole(ASID_A, region_b))
+        bench_fail("R5: the delta walk did not read all four leaf lines of B");
+      if (!region_read_whole(ASID_A, region_c))
+        bench_fail("R5: the chain did not continue from B's third leaf line to C");
+      expect_hit(ASID_A, page_in(region_b, 20), "R5 B page 20");
+      expect_hit(ASID_A, page_in(region_c, 9), "R5 C page 9");
+      set_ctrl(1'b0, 1'b0, 1'b0);
+    endtask
+
+    // R4: a burst of one request per cycle while lookahead fills arrive, then idle cycles in which
+    // the fill buffer drains; every lookahead page then hits unless its fill was counted as dropped.
+    static task automatic review_r4();
+      bit [44:0]   hot[16];
+      bit [44:0]   ahead[24];
+      bit [31:0]   prior[8];
+      bit [31:0]   after[8];
+      int unsigned missed = 0;
+      int unsigned skipped = 0;
+      longint      start;
+      int unsigned taken;
+
+      for (int i = 0; i < 16; i++) begin
+        hot[i] = vpn_at(8, 0, 0, 32 + i, i);
+        map4k(ASID_A, hot[i]);
+        offer(ASID_A, hot[i]);
+      end
+      for (int i = 0; i < 24; i++) begin
+        ahead[i] = vpn_at(8, 0, 0, 1 + i, 16 + 8 * i);
+        map4k(ASID_A, ahead[i]);
+      end
+      drain("R4 warm-up");
+      set_ctrl(1'b1, 1'b0, 1'b0);
+      redirect(4'd5);
+      snapshot(prior);
+
+      taken = u_scoreboard.accepted;
+      start = cycle;
+      for (int beat = 0; beat < 24 * 8; beat++)
+        ftq_push(ahead[beat / 8], ahead[beat / 8], 1'b1, 4'd5);
+      while (beats.size() > 0) begin
+        while (offers.size() < 3)
+          offer(ASID_A, hot[$urandom_range(15, 0)]);
+        @(posedge core_clk);
+      end
+      while (offers.size() > 0)
+        @(posedge core_clk);
+      if (u_scoreboard.accepted - taken < 32'(cycle - start) - 4)
+        bench_fail("R4: the request port stalled during the burst");
+      drain("R4 burst");
+      wait_cycles(200);
+      snapshot(after);
+
+      foreach (ahead[i]) begin
+        if (u_l2.reads_of_line(leaf_of(ASID_A, ahead[i])) == 0) begin
+          skipped++;
+        end else begin
+          xlate_t      result;
+          int unsigned latency;
+          int unsigned reads = u_l2.reads_total;
+          ask(ASID_A, ahead[i], result, latency);
+          if (u_l2.reads_total != reads)
+            missed++;
+        end
+      end
+      if (missed > after[5] - prior[5])
+        bench_fail($sformatf("R4: %0d lookahead pages missed after the idle time, %0d fills counted as dropped",
+                             missed, after[5] - prior[5]));
+      $display("R4: %0d lookahead pages, %0d not walked, %0d missed, %0d fills dropped", 24, skipped, missed,
+               after[5] - prior[5]);
+      set_ctrl(1'b0, 1'b0, 1'b0);
+    endtask
+
+    // DIRECTED: INVALIDATIONS
+    // Each case warms the pages it checks right before its invalidation, in sets of their own.
+    static task automatic test_inval();
+      bit [44:0] page[8];
+      bit [44:0] global_page = vpn_at(11, 0, 0, 1, 200);
+      bit [44:0] huge_page = vpn_at(11, 0, 1, 3, 0);
+      bit [44:0] stale = vpn_at(11, 0, 0, 0, 32);
+      bit [44:0] stale_ctx = vpn_at(11, 0, 0, 0, 40);
+      xlate_t    result;
+
+      set_ctrl(1'b0, 1'b0, 1'b0);
+      for (int i = 0; i < 8; i++) begin
+        page[i] = vpn_at(11, 0, 0, 2 + i, 8 * i);
+        map4k(ASID_A, page[i]);
+        map4k(ASID_B, page[i]);
+      end
+      memory.map_page(root_a, global_page, 1, ppn_for(ASID_A, global_page), LEAF | 64'h100);
+      memory.map_page(root_b, global_page, 1, ppn_for(ASID_A, global_page), LEAF | 64'h100);
+      map1g(ASID_A, huge_page);
+      map4k(ASID_A, stale);
+      map4k(ASID_A, stale_ctx);
+
+      // by VA, in every ASID
+      send_context(ASID_B, root_b);
+      expect_walk(ASID_B, page[0], -1, "warm B page 0");
+      expect_walk(ASID_B, page[2], -1, "warm B page 2");
+      send_context(ASID_A, root_a);
+      expect_walk(ASID_A, page[0], -1, "warm A page 0");
+      expect_walk(ASID_A, page[1], -1, "warm A page 1");
+      invalidate(INV_VA, page[0], '0);
+      expect_walk(ASID_A, page[0], -1, "page invalidated by VA");
+      expect_hit(ASID_A, page[1], "other page kept by an invalidation by VA");
+      expect_result(ASID_B, page[0], model.retry_result(), "other ASID's entry of the VA is invalidated too");
+      expect_result(ASID_B, page[2], expected(ASID_B, page[2]), "other ASID's entry of another VA is kept");
+
+      // by VA after a remap
+      memory.map_page(root_a, page[3], 1, ppn_for(ASID_A, page[3]) ^ 40'h3_0000, LEAF);
+      invalidate(INV_VA, page[3], '0);
+      expect_result(ASID_A, page[3], expected(ASID_A, page[3]), "remapped page after an invalidation by VA");
+
+      // by ASID, global entries and other ASIDs kept
+      send_context(ASID_B, root_b);
+      expect_walk(ASID_B, page[5], -1, "warm B page 5");
+      send_context(ASID_A, root_a);
+      expect_walk(ASID_A, page[4], -1, "warm A page 4");
+      expect_walk(ASID_A, global_page, -1, "warm the global page");
+      invalidate(INV_ASID, '0, ASID_A);
+      while (itlb_req_ready !== 1'b1 && cycle - inval_cycle < 1000)
+        @(posedge core_clk);
+      if (cycle - inval_cycle < 200 || cycle - inval_cycle > 400)
+        bench_fail($sformatf("ASID sweep kept itlb_req_ready low for %0d cycles, about 260 expected",
+                             cycle - inval_cycle));
+      expect_walk(ASID_A, page[4], -1, "page invalidated by ASID");
+      expect_hit(ASID_A, global_page, "global page kept by an invalidation by ASID");
+      expect_result(ASID_B, page[5], expected(ASID_B, page[5]), "other ASID kept by an invalidation by ASID");
+
+      // all, and kind 3 as all
+      invalidate(INV_ALL, '0, '0);
+      expect_walk(ASID_A, global_page, -1, "global page after an invalidation of all");
+      expect_result(ASID_B, page[5], model.retry_result(), "other ASID after an invalidation of all");
+      expect_walk(ASID_A, page[6], -1, "warm before kind 3");
+      invalidate(2'd3, page[0], ASID_B);
+      expect_walk(ASID_A, page[6], -1, "kind 3 acts as all");
+
+      // a 1 GB entry turns an invalidation by VA into one of all, once
+      expect_walk(ASID_A, huge_page, -1, "1 GB leaf");
+      expect_walk(ASID_A, page[7], -1, "warm before the 1 GB case");
+      invalidate(INV_VA, page[0], '0);
+      expect_walk(ASID_A, page[7], -1, "invalidation by VA with a 1 GB entry present");
+      invalidate(INV_VA, page[0], '0);
+      expect_hit(ASID_A, page[7], "invalidation by VA after the 1 GB entry went");
+
+      // a stale demand walk restarts from the root
+      u_l2.hold_lines.push_back(leaf_of(ASID_A, stale));
+      offer(ASID_A, stale);
+      wait_reads(leaf_of(ASID_A, stale), 1, "stale demand");
+      memory.map_page(root_a, stale, 1, ppn_for(ASID_A, stale) ^ 40'h7_0000, LEAF);
+      invalidate(INV_VA, stale, '0);
+      u_l2.hold_lines.delete();
+      drain("stale demand");
+      result = u_scoreboard.last_result[{ASID_A, stale}];
+      if (!xlate_same(result, expected(ASID_A, stale)))
+        bench_fail($sformatf("stale demand walk answered %s, expected %s", xlate_text(result),
+                             xlate_text(expected(ASID_A, stale))));
+
+      // a stale demand that restarts in another context is retried
+      u_l2.hold_lines.push_back(leaf_of(ASID_A, stale_ctx));
+      offer(ASID_A, stale_ctx);
+      wait_reads(leaf_of(ASID_A, stale_ctx), 1, "stale demand across a context switch");
+      send_context(ASID_B, root_b);
+      invalidate(INV_ALL, '0, '0);
+      u_l2.hold_lines.delete();
+      drain("stale demand across a context switch");
+      if (!u_scoreboard.last_result[{ASID_A, stale_ctx}].retry)
+        bench_fail("stale demand restarted in another context was not retried");
+      send_context(ASID_A, root_a);
+    endtask
+
+    // DIRECTED: LOOKAHEAD SCANNER AND REDIRECTS
+    static task automatic test_scanner();
+      bit [44:0] page[16];
+      bit [44:0] absent = vpn_at(12, 0, 0, 0, 200);
+      bit [44:0] no_access = vpn_at(12, 0, 0, 0, 208);
+      bit [44:0] limited[6];
+      bit [31:0] prior[8];
+      bit [31:0] after[8];
+
+      for (int i = 0; i < 16; i++) begin
+        page[i] = vpn_at(12, 0, 0, 0, 8 * i);
+        map4k(ASID_A, page[i]);
+      end
+      for (int i = 0; i < 6; i++)
+        limited[i] = vpn_at(12, 0, 0, 0, 136 + 8 * i);
+      map4k(ASID_A, no_access, 64'h07);
+      set_ctrl(1'b1, 1'b0, 1'b0);
+      redirect(4'd1);
+      snapshot(prior);
+
+      // crossings become lookahead walks, two addresses on one page give one
+      ftq_send(page[0], page[0], 1'b1, 4'd1);
+      ftq_send(page[1], page[2], 1'b1, 4'd1);
+      wait_cycles(300);
+      for (int i = 0; i < 3; i++)
+        if (u_l2.reads_of_line(leaf_of(ASID_A, page[i])) != 1)
+          bench_fail($sformatf("lookahead: page %0d read %0d times", i, u_l2.reads_of_line(leaf_of(ASID_A, page[i]))));
+      snapshot(after);
+      if (after[3] - prior[3] != 3)
+        bench_fail($sformatf("lookahead walks counted %0d, expected 3", after[3] - prior[3]));
+      expect_hit(ASID_A, page[0], "lookahead page 0");
+      expect_hit(ASID_A, page[1], "lookahead page 1");
+      expect_hit(ASID_A, page[2], "lookahead page 2");
+
+      // recent-page filter
+      ftq_send(page[0], page[1], 1'b1, 4'd1);
+      wait_cycles(100);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, page[0])) != 1)
+        bench_fail("lookahead: a page in the recent-page filter was walked again");
+
+      // beats of another epoch are dropped whole
+      ftq_send(page[3], page[4], 1'b1, 4'd2);
+      wait_cycles(100);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, page[3])) + u_l2.reads_of_line(leaf_of(ASID_A, page[4])) != 0)
+        bench_fail("lookahead: a beat of another epoch was walked");
+
+      // redirect
+      redirect(4'd2);
+      ftq_send(page[3], page[4], 1'b1, 4'd2);
+      ftq_send(page[5], page[6], 1'b1, 4'd1);
+      wait_cycles(200);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, page[3])) != 1 || u_l2.reads_of_line(leaf_of(ASID_A, page[4])) != 1)
+        bench_fail("lookahead: beats of the new epoch were not walked");
+      if (u_l2.reads_of_line(leaf_of(ASID_A, page[5])) + u_l2.reads_of_line(leaf_of(ASID_A, page[6])) != 0)
+        bench_fail("lookahead: a beat of the old epoch was walked after the redirect");
+
+      // disabled
+      set_ctrl(1'b0, 1'b0, 1'b0);
+      ftq_send(page[7], page[8], 1'b1, 4'd2);
+      wait_cycles(100);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, page[7])) + u_l2.reads_of_line(leaf_of(ASID_A, page[8])) != 0)
+        bench_fail("lookahead: walked with lookahead disabled");
+      set_ctrl(1'b1, 1'b0, 1'b0);
+
+      // a lookahead walk in flight across a redirect installs nothing
+      u_l2.hold_lines.push_back(leaf_of(ASID_A, page[9]));
+      ftq_send(page[9], page[9], 1'b0, 4'd2);
+      wait_reads(leaf_of(ASID_A, page[9]), 1, "lookahead before the redirect");
+      redirect(4'd3);
+      wait_cycles(4);
+      u_l2.hold_lines.delete();
+      wait_cycles(100);
+      expect_walk(ASID_A, page[9], 1, "page of a stale lookahead walk");
+
+      // an invalidation clears the recent-page filter
+      invalidate(INV_ALL, '0, '0);
+      ftq_send(page[0], page[0], 1'b0, 4'd3);
+      wait_cycles(200);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, page[0])) != 2)
+        bench_fail("lookahead: the recent-page filter survived an invalidation");
+
+      // faults and A = 0 leaves are never installed by lookahead
+      ftq_send(absent, no_access, 1'b1, 4'd3);
+      wait_cycles(200);
+      expect_walk(ASID_A, absent, 1, "lookahead of an absent page");
+      expect_walk(ASID_A, no_access, 1, "lookahead of an A = 0 page");
+
+      // redirect and beat at one edge
+      redirects.push_back(4'd6);
+      ftq_push(page[10], page[10], 1'b0, 4'd6);
+      while (redirects.size() > 0 || beats.size() > 0)
+        @(posedge core_clk);
+      epoch = 4'd6;
+      wait_cycles(100);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, page[10])) != 1)
+        bench_fail("lookahead: a beat taken with its redirect was not compared with the new epoch");
+
+      // la_limit bounds the prefetch walkers, and a demand still gets one
+      set_tune(2'd2, 2'd3, 4'd1);
+      for (int i = 0; i < 4; i++) begin
+        map4k(ASID_A, limited[i]);
+        u_l2.hold_lines.push_back(leaf_of(ASID_A, limited[i]));
+      end
+      map4k(ASID_A, limited[4]);
+      map4k(ASID_A, limited[5]);
+      for (int i = 0; i < 4; i++)
+        ftq_send(limited[i], limited[i], 1'b0, 4'd6);
+      wait_cycles(60);
+      if (u_l2.outstanding() != 1)
+        bench_fail($sformatf("lookahead: %0d prefetch reads outstanding with la_limit 1", u_l2.outstanding()));
+      expect_walk(ASID_A, limited[5], 1, "demand beside a full prefetch share");
+      u_l2.hold_lines.delete();
+      wait_cycles(300);
+      for (int i = 0; i < 4; i++)
+        if (u_l2.reads_of_line(leaf_of(ASID_A, limited[i])) != 1)
+          bench_fail($sformatf("lookahead: page %0d behind la_limit 1 was not walked", i));
+
+      // la_limit 0 holds queued work until the limit rises again
+      set_tune(2'd2, 2'd3, 4'd0);
+      ftq_send(limited[4], limited[4], 1'b0, 4'd6);
+      wait_cycles(100);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, limited[4])) != 0)
+        bench_fail("lookahead: walked with la_limit 0");
+      set_tune(2'd2, 2'd3, 4'(NUM_WALKERS - 2));
+      wait_cycles(100);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, limited[4])) != 1)
+        bench_fail("lookahead: queued page not walked once la_limit rose");
+
+      // the FTQ never stalls, even at one beat per cycle
+      for (int i = 10; i < 16; i++)
+        for (int j = 0; j < 4; j++)
+          ftq_push(page[i], page[i], 1'b1, 4'd3);
+      while (beats.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(300);
+      set_ctrl(1'b0, 1'b0, 1'b0);
+    endtask
+
+    // One demand walk in a fresh page, with the merge that the model predicts for it.
+    static task automatic learn_step(bit [11:0] asid, bit [44:0] vpn);
+      xlate_t    want;
+      bit [45:0] line;
+      bit [55:0] payload;
+      map4k(asid, vpn);
+      want = expected(asid, vpn);
+      if (model.learn(asid, vpn, want.leaf_line, want.leaf_payload, line, payload)) begin
+        merge_expect_t merge;
+        merge.line = line;
+        merge.payload = payload;
+        merges_expected.push_back(merge);
+      end
+      expect_walk(asid, vpn, -1, "learning demand");
+      wait_cycles(30);
+    endtask
+
+    // Merges seen since a mark must be the expected ones in order. Returns how many were missing.
+    static function automatic int merges_compare(int seen_from, int expected_from, bit exact, string what);
+      int seen = seen_from;
+      int missing = 0;
+      for (int i = expected_from; i < merges_expected.size(); i++) begin
+        if (seen < u_l2.merge_log.size() && u_l2.merge_log[seen].line == merges_expected[i].line
+            && u_l2.merge_log[seen].payload == merges_expected[i].payload)
+          seen++;
+        else
+          missing++;
+      end
+      if (seen != u_l2.merge_log.size())
+        bench_fail($sformatf("%s: merge %0d to line %h payload %h was not expected", what, seen,
+                             u_l2.merge_log[seen].line, u_l2.merge_log[seen].payload));
+      if (exact && missing != 0)
+        bench_fail($sformatf("%s: %0d expected merges missing", what, missing));
+      return missing;
+    endfunction
+
+    static task automatic test_delta();
+      bit [39:0] base = vpn_at(13, 0, 0, 0, 0) >> 5;
+      bit [31:0] prior[8];
+      bit [31:0] after[8];
+      int        seen_mark;
+      int        expected_mark;
+      int        missing;
+
+      // learning rule: increments, saturation, free slots, replacement, range and ASID
+      set_ctrl(1'b0, 1'b0, 1'b1);
+      memory.map_page(root_a, page_in(base, 0), 1, ppn_for(ASID_A, page_in(base, 0)), LEAF);
+      memory.set_payload(root_a, page_in(base, 0), 56'h80_0000_0000_0000);
+      snapshot(prior);
+      learn_step(ASID_A, page_in(base, 0));
+      learn_step(ASID_A, page_in(base + 1, 0));
+      for (int pass = 1; pass < 4; pass++) begin
+        learn_step(ASID_A, page_in(base, pass));
+        learn_step(ASID_A, page_in(base + 1, pass));
+      end
+      learn_step(ASID_A, page_in(base + 2, 0));
+      learn_step(ASID_A, page_in(base + 3, 0));
+      learn_step(ASID_A, page_in(base + 1, 4));
+      learn_step(ASID_A, page_in(base, 4));
+      learn_step(ASID_A, page_in(base + 3, 1));
+      learn_step(ASID_A, page_in(base + 1, 5));
+      learn_step(ASID_A, page_in(base + 4, 0));
+      learn_step(ASID_A, page_in(base + 2, 1));
+      learn_step(ASID_A, page_in(base + 1, 6));
+      learn_step(ASID_A, page_in(base + 5, 0));
+      learn_step(ASID_A, page_in(base + 1, 7));
+      learn_step(ASID_A, page_in(base, 8));
+      learn_step(ASID_A, page_in(base + 40'h1_0000, 0));
+      learn_step(ASID_A, page_in(base + 40'h8000, 0));
+      learn_step(ASID_A, page_in(base + 40'h7FFF, 0));
+      send_context(ASID_B, root_b);
+      learn_step(ASID_B, page_in(base + 9, 0));
+      send_context(ASID_A, root_a);
+      learn_step(ASID_A, page_in(base + 6, 0));
+      learn_step(ASID_A, page_in(base + 7, 0));
+      wait_cycles(50);
+      void'(merges_compare(0, 0, 1'b1, "learning"));
+      snapshot(after);
+      if (after[6] - prior[6] != u_l2.merge_log.size() || after[7] != prior[7])
+        bench_fail($sformatf("merge counters %0d sent and %0d dropped, expected %0d and 0", after[6] - prior[6],
+                             after[7] - prior[7], u_l2.merge_log.size()));
+
+      // a full merge queue drops and counts
+      u_l2.mrg_ready_pct = 0;
+      seen_mark = u_l2.merge_log.size();
+      expected_mark = merges_expected.size();
+      snapshot(prior);
+      for (int i = 0; i < 8; i++)
+        learn_step(ASID_A, page_in(base + 40'd20 + 40'(2 * i), 0));
+      u_l2.mrg_ready_pct = 100;
+      wait_cycles(50);
+      missing = merges_compare(seen_mark, expected_mark, 1'b0, "merge queue full");
+      snapshot(after);
+      if (missing == 0 || after[7] - prior[7] != missing)
+        bench_fail($sformatf("merge queue full: %0d merges missing, %0d counted as dropped", missing, after[7] - prior[7]));
+
+      // an invalidation drops queued merges and the previous-region record
+      u_l2.mrg_ready_pct = 0;
+      seen_mark = u_l2.merge_log.size();
+      expected_mark = merges_expected.size();
+      learn_step(ASID_A, page_in(base + 40'd60, 0));
+      learn_step(ASID_A, page_in(base + 40'd61, 0));
+      learn_step(ASID_A, page_in(base + 40'd62, 0));
+      fork
+        invalidate(INV_ALL, '0, '0);
+      join_none
+      // The invalidation withdraws the merge on offer and drops the queued ones.
+      wait_cycles(20);
+      u_l2.mrg_ready_pct = 100;
+      wait_cycles(50);
+      if (u_l2.merge_log.size() != seen_mark)
+        bench_fail($sformatf("%0d merges reached the L2 across an invalidation, expected none",
+                             u_l2.merge_log.size() - seen_mark));
+      seen_mark = u_l2.merge_log.size();
+      expected_mark = merges_expected.size();
+      learn_step(ASID_A, page_in(base + 40'd63, 0));
+      learn_step(ASID_A, page_in(base + 40'd64, 0));
+      wait_cycles(50);
+      void'(merges_compare(seen_mark, expected_mark, 1'b1, "learning after an invalidation"));
+
+      delta_chain();
+    endtask
+
+    // Chain Q0 -> Q1 -> Q2 -> Q3 -> Q4 with the depth limit at 3, a slot under the threshold,
+    // the visited-region filter, and pages that a delta walk must not install.
+    static task automatic delta_chain();
+      bit [39:0] q0 = vpn_at(14, 0, 0, 0, 0) >> 5;
+      bit [39:0] q1 = q0 + 40;
+      bit [39:0] q2 = q1 - 7;
+      bit [39:0] q3 = q2 + 100;
+      bit [39:0] q4 = q3 + 3;
+      bit [39:0] faint = q0 + 200;
+      bit [39:0] z0 = vpn_at(15, 0, 0, 0, 0) >> 5;
+      bit [31:0] prior[8];
+      bit [31:0] after[8];
+      int unsigned q1_reads;
+
+      set_ctrl(1'b0, 1'b1, 1'b0);
+      set_tune(2'd2, 2'd3, 4'(NUM_WALKERS - 2));
+      map4k(ASID_A, page_in(q0, 13));
+      map4k(ASID_A, page_in(q0, 14));
+      map_region(ASID_A, q1);
+      map_region(ASID_A, q2);
+      map_region(ASID_A, q3);
+      map_region(ASID_A, q4);
+      map_region(ASID_A, faint);
+      memory.map_page(root_a, page_in(q1, 5), 1, ppn_for(ASID_A, page_in(q1, 5)), 64'h0);
+      memory.map_page(root_a, page_in(q1, 6), 1, ppn_for(ASID_A, page_in(q1, 6)), 64'h07);
+      memory.set_payload(root_a, page_in(q0, 13), slot(0, 2'd3, 16'd40) | slot(1, 2'd1, 16'd200));
+      memory.set_payload(root_a, page_in(q1, 0), slot(2, 2'd2, -16'sd7));
+      memory.set_payload(root_a, page_in(q2, 24), slot(0, 2'd2, 16'd100));
+      memory.set_payload(root_a, page_in(q3, 8), slot(1, 2'd3, 16'd3));
+      snapshot(prior);
+
+      expect_walk(ASID_A, page_in(q0, 13), -1, "delta source");
+      wait_cycles(600);
+      if (!region_read_whole(ASID_A, q1) || !region_read_whole(ASID_A, q2) || !region_read_whole(ASID_A, q3))
+        bench_fail("delta chain: a region within the depth limit was not walked");
+      if (region_line_reads(ASID_A, q4) != 0)
+        bench_fail("delta chain: a region beyond the depth limit was walked");
+      if (region_line_reads(ASID_A, faint) != 0)
+        bench_fail("delta chain: a slot under the confidence threshold was followed");
+      snapshot(after);
+      if (after[4] - prior[4] != 3)
+        bench_fail($sformatf("delta walks counted %0d, expected 3", after[4] - prior[4]));
+      expect_hit(ASID_A, page_in(q1, 20), "delta page in Q1");
+      expect_hit(ASID_A, page_in(q2, 9), "delta page in Q2");
+      expect_hit(ASID_A, page_in(q3, 31), "delta page in Q3");
+      expect_walk(ASID_A, page_in(q4, 0), -1, "page beyond the depth limit");
+      expect_walk(ASID_A, page_in(q1, 5), 1, "absent page in a delta region");
+      expect_walk(ASID_A, page_in(q1, 6), 1, "A = 0 page in a delta region");
+
+      // a visited region is not walked again
+      q1_reads = region_line_reads(ASID_A, q1);
+      expect_walk(ASID_A, page_in(q0, 14), -1, "second delta source");
+      wait_cycles(300);
+      if (region_line_reads(ASID_A, q1) != q1_reads)
+        bench_fail("delta: a region in the visited-region filter was walked again");
+
+      // depth limit 1
+      set_tune(2'd2, 2'd1, 4'(NUM_WALKERS - 2));
+      map4k(ASID_A, page_in(z0, 0));
+      map_region(ASID_A, z0 + 1);
+      map_region(ASID_A, z0 + 2);
+      memory.set_payload(root_a, page_in(z0, 0), slot(0, 2'd2, 16'd1));
+      memory.set_payload(root_a, page_in(z0 + 1, 0), slot(0, 2'd2, 16'd1));
+      expect_walk(ASID_A, page_in(z0, 0), -1, "delta source at depth limit 1");
+      wait_cycles(300);
+      if (!region_read_whole(ASID_A, z0 + 1) || region_line_reads(ASID_A, z0 + 2) != 0)
+        bench_fail("delta: depth limit 1 not kept");
+      // a target inside a 2 MB leaf installs that translation and reads no leaf line
+      set_tune(2'd2, 2'd3, 4'(NUM_WALKERS - 2));
+      map4k(ASID_A, page_in(z0 + 8, 0));
+      map2m(ASID_A, vpn_at(15, 0, 0, 5, 0));
+      memory.set_payload(root_a, page_in(z0 + 8, 0), slot(0, 2'd3, 16'(((vpn_at(15, 0, 0, 5, 64) >> 5) - (z0 + 8)))));
+      expect_walk(ASID_A, page_in(z0 + 8, 0), -1, "delta source of a 2 MB target");
+      wait_cycles(200);
+      expect_hit(ASID_A, vpn_at(15, 0, 0, 5, 100), "2 MB page installed by a delta walk");
+
+      // depth limit 0 disables delta walks
+      set_tune(2'd2, 2'd0, 4'(NUM_WALKERS - 2));
+      map4k(ASID_A, page_in(z0 + 16, 0));
+      map_region(ASID_A, z0 + 17);
+      memory.set_payload(root_a, page_in(z0 + 16, 0), slot(0, 2'd3, 16'd1));
+      expect_walk(ASID_A, page_in(z0 + 16, 0), -1, "delta source at depth limit 0");
+      wait_cycles(200);
+      if (region_line_reads(ASID_A, z0 + 17) != 0)
+        bench_fail("delta: walked with depth limit 0");
+      set_tune(2'd2, 2'd3, 4'(NUM_WALKERS - 2));
+      set_ctrl(1'b0, 1'b0, 1'b0);
+    endtask
+
+    // RESETS
+    // Core reset alone in mid-traffic, with L2 reads outstanding past the reset and the flush
+    // handshake. The context and a request wait at their ports for the first cycle after it.
+    static task automatic test_reset_core();
+      bit [44:0]   hot[8];
+      bit [44:0]   miss[8];
+      bit [44:0]   fetch[4];
+      bit [31:0]   counts[8];
+      int unsigned dropped;
+
+      for (int i = 0; i < 8; i++) begin
+        hot[i] = vpn_at(16, 0, 0, 0, i);
+        miss[i] = vpn_at(16, 0, 0, 1, 8 * i);
+        map4k(ASID_A, hot[i]);
+        map4k(ASID_A, miss[i]);
+      end
+      for (int i = 0; i < 4; i++) begin
+        fetch[i] = vpn_at(16, 0, 0, 2, 8 * i);
+        map4k(ASID_A, fetch[i]);
+      end
+      set_ctrl(1'b0, 1'b1, 1'b1);
+      reg_write(REG_TUNE, 32'h0000_0411);
+      config_wait();
+      for (int i = 0; i < 8; i++)
+        offer(ASID_A, hot[i]);
+      drain("reset warm-up");
+
+      // traffic in flight
+      u_l2.latency_min = 300;
+      u_l2.latency_max = 300;
+      req_gap_pct = 20;
+      for (int i = 0; i < 8; i++) begin
+        offer(ASID_A, miss[i]);
+        offer(ASID_A, hot[i]);
+      end
+      ftq_push(fetch[0], fetch[1], 1'b1, 4'd0);
+      wait_outstanding(2, "reads before the core reset");
+      dropped = u_l2.reads_dropped;
+
+      fork
+        pulse_core_reset(6);
+      join_none
+      while (core_rst_n !== 1'b0)
+        @(posedge core_clk);
+      offers.delete();
+      offer(ASID_A, hot[0]);
+      u_l2.latency_min = 20;
+      u_l2.latency_max = 20;
+      send_context(ASID_A, root_a);
+      // The ack is seen low through the L2 port register and a synchronizer.
+      if (context_cycle - reset_end_cycle > 6)
+        bench_fail($sformatf("core reset: the context port opened %0d cycles after the flush handshake",
+                             context_cycle - reset_end_cycle));
+      drain("first request after the core reset");
+      req_gap_pct = 0;
+      if (u_l2.reads_dropped == dropped)
+        bench_fail("core reset: no L2 read was outstanding across the flush");
+
+      // configuration resent from the registers
+      reg_expect(REG_CTRL, 32'h6, "CTRL after a core reset");
+      reg_expect(REG_TUNE, 32'h0000_0411, "TUNE after a core reset");
+      redirect(4'd1);
+      ftq_send(fetch[2], fetch[3], 1'b1, 4'd1);
+      wait_cycles(200);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, fetch[2])) + u_l2.reads_of_line(leaf_of(ASID_A, fetch[3])) != 0)
+        bench_fail("core reset: lookahead ran although the registers disable it");
+
+      // counters cleared by the core reset
+      expect_walk(ASID_A, hot[1], -1, "prefetch TLB empty after the core reset");
+      snapshot(counts);
+      if (counts[0] != u_scoreboard.accepted_since_reset)
+        bench_fail($sformatf("core reset: request counter %0d, expected %0d", counts[0], u_scoreboard.accepted_since_reset));
+    endtask
+
+    static task automatic background_traffic(bit [44:0] pages[8]);
+      while (traffic_on) begin
+        if (offers.size() < 2)
+          offer(ASID_A, pages[$urandom_range(7, 0)]);
+        @(posedge core_clk);
+      end
+    endtask
+
+    static task automatic test_reset_fab_tap();
+      bit          done;
+      bit [11:0]   fail;
+      bit [44:0]   hot[8];
+      bit [44:0]   fetch[4];
+      bit [31:0]   data;
+      bit [31:0]   counts[8];
+      bit          error;
+      bit [63:0]   shifted;
+      bit [3:0]    captured;
+      int unsigned low_cycles = 0;
+
+      for (int i = 0; i < 8; i++) begin
+        hot[i] = vpn_at(18, 0, 0, 0, i);
+        map4k(ASID_A, hot[i]);
+        offer(ASID_A, hot[i]);
+      end
+      for (int i = 0; i < 4; i++) begin
+        fetch[i] = vpn_at(18, 0, 0, 1, 8 * i);
+        map4k(ASID_A, fetch[i]);
+      end
+      drain("warm-up");
+      set_ctrl(1'b0, 1'b0, 1'b0);
+      set_tune(2'd1, 2'd2, 4'd4);
+
+      traffic_on = 1'b1;
+      req_gap_pct = 10;
+      fork
+        background_traffic(hot);
+      join_none
+
+      // the reset falls while CTRL is being sent to the core
+      reg_write(REG_CTRL, 32'h0);
+      fab_reset_on = 1'b1;
+      fab_in_reset = 1'b1;
+      while (fab_rst_n !== 1'b0)
+        @(posedge fab_clk);
+      repeat (5)
+        @(posedge fab_clk);
+      fab_reset_on = 1'b0;
+      while (fab_rst_n !== 1'b1)
+        @(posedge fab_clk);
+      u_ahb.read(REG_CTRL, data, error);
+      fab_in_reset = 1'b0;
+      if (error || data != 32'h7)
+        bench_fail($sformatf("CTRL in the first access after the fabric reset reads %h (error %0d)", data, error));
+      reg_expect(REG_TUNE, {20'b0, 4'(NUM_WALKERS - 2), 8'h32}, "TUNE after the fabric reset");
+      reg_expect(REG_COUNT, 32'h0, "COUNT0 before the first snapshot after the fabric reset");
+      config_wait();
+      model.learn_en = 1'b1;
+      redirect(4'd2);
+      ftq_send(fetch[0], fetch[1], 1'b1, 4'd2);
+      wait_cycles(200);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, fetch[0])) != 1)
+        bench_fail("fabric reset: default configuration (lookahead on) not resent to the core");
+      snapshot(counts);
+      if (counts[0] > u_scoreboard.accepted_since_reset || counts[0] + 200 < u_scoreboard.accepted_since_reset)
+        bench_fail($sformatf("fabric reset: request counter %0d against %0d accepted", counts[0],
+                             u_scoreboard.accepted_since_reset));
+      set_ctrl(1'b0, 1'b0, 1'b0);
+
+      // TAP reset with BYPASS loaded; core traffic goes on undisturbed
+      u_tap.shift_ir(IR_BYPASS, captured);
+      fork
+        begin
+          while (traffic_on) begin
+            @(posedge core_clk);
+            if (itlb_req_ready !== 1'b1)
+              low_cycles++;
+          end
+        end
+      join_none
+      tap_reset_on = 1'b1;
+      tap_in_reset = 1'b1;
+      while (trst_n !== 1'b0)
+        @(posedge tck);
+      repeat (3)
+        @(posedge tck);
+      tap_reset_on = 1'b0;
+      while (trst_n !== 1'b1)
+        @(posedge tck);
+      tap_in_reset = 1'b0;
+      u_tap.idle_clock();
+      u_tap.shift_dr(32, 64'd0, shifted);
+      if (shifted[31:0] != 32'h0171_7001)
+        bench_fail($sformatf("first DR scan after the TAP reset reads %h, expected IDCODE", shifted[31:0]));
+      wait_cycles(100);
+      traffic_on = 1'b0;
+      req_gap_pct = 0;
+      drain("traffic across the TAP reset");
+      if (low_cycles > 40)
+        bench_fail($sformatf("itlb_req_ready low for %0d cycles of hit traffic across the TAP reset", low_cycles));
+
+      // TAP reset during an MBIST run: the run completes and clears the valid bits, without done
+      expect_walk(ASID_A, fetch[3], -1, "page warmed before MBIST");
+      mbist_window = 1'b1;
+      mbist_start_level(1'b1);
+      wait_cycles(500);
+      tap_reset_on = 1'b1;
+      tap_in_reset = 1'b1;
+      while (trst_n !== 1'b0)
+        @(posedge tck);
+      repeat (2)
+        @(posedge tck);
+      tap_reset_on = 1'b0;
+      while (trst_n !== 1'b1)
+        @(posedge tck);
+      tap_in_reset = 1'b0;
+      u_tap.idle_clock();
+      expect_walk(ASID_A, fetch[3], -1, "prefetch TLB cleared by the MBIST run cut short by the TAP reset");
+      mbist_status(done, fail);
+      if (done)
+        bench_fail("MBIST raised done for a run whose start fell with the TAP reset");
+      mbist_window = 1'b0;
+    endtask
+
+    // AHB REGISTERS, COUNTERS, TAP AND MBIST
+    static task automatic test_regs_mbist();
+      bit [31:0] data;
+      bit        error;
+      bit [31:0] prior[8];
+      bit [31:0] after[8];
+      bit [63:0] shifted;
+      bit [3:0]  captured;
+      bit [44:0] page[20];
+      int unsigned taken;
+
+      // register map
+      reg_expect(REG_ID, 32'h2171_7001, "ID");
+      reg_expect(REG_CTRL, 32'h7, "CTRL reset value");
+      reg_expect(REG_TUNE, {20'b0, 4'(NUM_WALKERS - 2), 8'h32}, "TUNE reset value");
+      reg_write(REG_ID, 32'h0);
+      reg_expect(REG_ID, 32'h2171_7001, "ID is read-only");
+      reg_write(REG_CTRL, 32'h5);
+      reg_expect(REG_CTRL, 32'h5, "CTRL write");
+      reg_write(REG_TUNE, 32'h0000_0A21);
+      reg_expect(REG_TUNE, 32'h0000_0A21, "TUNE write");
+      reg_write(REG_TUNE, 32'hFFFF_FFFF);
+      reg_expect(REG_TUNE, 32'h0000_0F33, "TUNE reserved bits");
+      reg_write(REG_CTRL, 32'hFFFF_FFF8);
+      reg_expect(REG_CTRL, 32'h0, "CTRL reserved bits");
+      reg_write(REG_CTRL, 32'h5);
+      reg_write(REG_COUNT, 32'hFFFF_FFFF);
+      reg_write(32'h030, 32'h1234_5678);
+      reg_expect(32'h030, 32'h0, "unmapped offset 0x030");
+      reg_expect(32'hFFC, 32'h0, "unmapped offset 0xFFC");
+      u_ahb.transfer(1'b0, 32'h1000, 3'd2, 32'h0, data, error);
+      if (!error)
+        bench_fail("read outside the 4 KB window was not answered with ERROR");
+      u_ahb.transfer(1'b1, REG_CTRL, 3'd0, 32'h0, data, error);
+      if (!error)
+        bench_fail("byte write was not answered with ERROR");
+      u_ahb.transfer(1'b0, REG_CTRL, 3'd1, 32'h0, data, error);
+      if (!error)
+        bench_fail("halfword read was not answered with ERROR");
+      reg_expect(REG_CTRL, 32'h5, "CTRL after refused accesses");
+      set_ctrl(1'b0, 1'b0, 1'b0);
+      set_tune(2'd2, 2'd3, 4'(NUM_WALKERS - 2));
+
+      // counters
+      for (int i = 0; i < 20; i++) begin
+        page[i] = vpn_at(19, 0, 0, 1, 8 * i);
+        map4k(ASID_A, page[i]);
+      end
+      snapshot(prior);
+      taken = u_scoreboard.accepted;
+      for (int i = 0; i < 4; i++)
+        expect_walk(ASID_A, page[i], -1, "counted walk");
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++)
+        expect_hit(ASID_A, page[i], "counted hit");
+      offer(ASID_A, page[4]);
+      offer(ASID_A, page[4]);
+      drain("counted join");
+      snapshot(after);
+      if (after[0] - prior[0] != u_scoreboard.accepted - taken || after[1] - prior[1] != 4 || after[2] - prior[2] != 5
+          || after[3] != prior[3] || after[4] != prior[4] || after[5] != prior[5] || after[6] != prior[6]
+          || after[7] != prior[7])
+        bench_fail($sformatf("counters moved by %0d %0d %0d %0d %0d %0d %0d %0d, expected %0d 4 5 0 0 0 0 0",
+                             after[0] - prior[0], after[1] - prior[1], after[2] - prior[2], after[3] - prior[3],
+                             after[4] - prior[4], after[5] - prior[5], after[6] - prior[6], after[7] - prior[7],
+                             u_scoreboard.accepted - taken));
+
+      // TAP: IDCODE, BYPASS and unused instructions
+      tap_read_idcode("IDCODE after reset");
+      u_tap.shift_ir(IR_BYPASS, captured);
+      if (captured != 4'b0001)
+        bench_fail($sformatf("IR capture pattern %b", captured));
+      u_tap.shift_dr(8, 64'hA5, shifted);
+      if (shifted[7:0] != 8'h4A)
+        bench_fail($sformatf("BYPASS shifted %h, expected 4a", shifted[7:0]));
+      u_tap.shift_ir(4'b0110, captured);
+      u_tap.shift_dr(8, 64'h5A, shifted);
+      if (shifted[7:0] != 8'hB4)
+        bench_fail($sformatf("unused instruction shifted %h, expected b4 as BYPASS", shifted[7:0]));
+      u_tap.shift_ir_paused(IR_IDCODE, captured);
+      u_tap.shift_dr_paused(32, 64'd0, shifted);
+      if (shifted[31:0] != 32'h0171_7001)
+        bench_fail($sformatf("IDCODE read through Pause-DR gives %h", shifted[31:0]));
+
+      // a quiet run first, then R6: MBIST started with every walker out, the line responses held
+      // back and two more misses accepted
+      mbist_run(vpn_at(19, 0, 0, 3, 0), 1'b0, page);
+      mbist_run(vpn_at(19, 0, 0, 4, 0), 1'b1, page);
+    endtask
+
+    static task automatic mbist_run(bit [44:0] warm, bit loaded, bit [44:0] page[20]);
+      bit        done;
+      bit [11:0] fail;
+      longint    start_cycle;
+      longint    quiet_cycle;
+      int unsigned reads_at_quiet;
+      int        polls;
+      bit [44:0] queued[2];
+
+      map4k(ASID_A, warm);
+      expect_walk(ASID_A, warm, -1, "page warmed before MBIST");
+      if (loaded) begin
+        u_l2.hold_all = 1'b1;
+        for (int i = 0; i < NUM_WALKERS; i++)
+          offer(ASID_A, page[5 + i]);
+        wait_outstanding(NUM_WALKERS, "R6 every walker out");
+        for (int i = 0; i < 2; i++) begin
+          queued[i] = vpn_at(19, 0, 0, 2, 8 * i);
+          map4k(ASID_A, queued[i]);
+          offer(ASID_A, queued[i]);
+        end
+        wait_offers_taken();
+      end
+      mbist_window = 1'b1;
+      mbist_start_level(1'b1);
+      start_cycle = cycle;
+      offer(ASID_A, warm);
+      wait_cycles(60);
+      mbist_closed_check = 1'b1;
+      wait_cycles(100);
+      u_l2.hold_all = 1'b0;
+      polls = 0;
+      while (u_scoreboard.outstanding.size() > 0 && polls < 3000) begin
+        @(posedge core_clk);
+        polls++;
+      end
+      if (polls >= 3000) begin
+        bench_fail($sformatf("R6: %0d requests accepted before the MBIST start never answered",
+                             u_scoreboard.outstanding.size()));
+        return;
+      end
+      quiet_cycle = loaded ? cycle : start_cycle;
+      wait_cycles(20);
+      reads_at_quiet = u_l2.reads_total;
+
+      polls = 0;
+      done = 1'b0;
+      while (!done && polls < 30) begin
+        mbist_status(done, fail);
+        polls++;
+      end
+      if (!done)
+        bench_fail("MBIST never reported done");
+      if (fail != 12'b0)
+        bench_fail($sformatf("MBIST fail bits %b", fail));
+      drain("first request after MBIST");
+      if (mbist_closed_check)
+        bench_fail("request ports never reopened after MBIST");
+      // March C- makes ten accesses to each of 256 words, and the start was taken up to two TCK
+      // earlier.
+      if (reopen_cycle - quiet_cycle < 2400)
+        bench_fail($sformatf("request ports reopened %0d cycles after the block went quiet, March C- takes 2560",
+                             reopen_cycle - quiet_cycle));
+      if (reads_at_quiet != reads_before_reopen)
+        bench_fail("L2 read issued while MBIST ran");
+      if (u_l2.reads_of_line(leaf_of(ASID_A, warm)) < 2)
+        bench_fail("MBIST left a valid prefetch-TLB entry behind");
+      mbist_start_level(1'b0);
+      wait_cycles(40);
+      mbist_status(done, fail);
+      if (done)
+        bench_fail("MBIST done stays high after start fell");
+      mbist_window = 1'b0;
+      expect_hit(ASID_A, warm, "hit after MBIST");
+    endtask
+
+    static task automatic stress_fetch();
+      while (fetch_on) begin
+        if (beats.size() < 2) begin
+          bit [44:0] va0 = stress_pages[$urandom_range(stress_pages.size() - 1, 0)];
+          bit [44:0] va1 = ($urandom_range(3, 0) == 0) ? stress_pages[$urandom_range(stress_pages.size() - 1, 0)] : va0;
+          ftq_push(va0, va1, $urandom_range(1, 0), ($urandom_range(9, 0) == 0) ? epoch + 4'd1 : epoch);
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    static task automatic stress_remap();
+      bit [44:0] vpn;
+      bit [11:0] asid = ($urandom_range(1, 0) == 1) ? ASID_B : ASID_A;
+      bit [63:0] pte;
+      int        kind = $urandom_range(2, 0);
+      do
+        vpn = stress_pages[$urandom_range(stress_pages.size() - 1, 0)];
+      while (!stress_remappable.exists(vpn));
+      while (offers.size() > 0)
+        @(posedge core_clk);
+      @(posedge core_clk);
+      pte = memory.get_entry(root_for(asid), vpn, 1);
+      pte[31:12] = pte[31:12] ^ 20'($urandom_range(32'hFFFFF, 1));
+      memory.set_entry(root_for(asid), vpn, 1, pte);
+      if (kind == 0)
+        invalidate(INV_VA, vpn, '0);
+      else if (kind == 1)
+        invalidate(INV_ASID, '0, asid);
+      else
+        invalidate(INV_ALL, '0, '0);
+    endtask
+
+    // Random latencies, back-pressure on every output, two address spaces, context switches,
+    // redirects, invalidations of every kind, and remaps that follow the invalidation protocol.
+    static task automatic test_stress();
+      bit [11:0] ctx = ASID_A;
+      longint    stop;
+
+      for (int i = 0; i < 48; i++) begin
+        bit [44:0] vpn = vpn_at(20, 0, 0, i % 3, (i * 37) % 256);
+        stress_pages.push_back(vpn);
+        if (i % 11 == 5)
+          continue;
+        if (i % 13 == 7) begin
+          map4k(ASID_A, vpn, 64'h07);
+          map4k(ASID_B, vpn, 64'h07);
+        end else if (i % 17 == 3) begin
+          memory.map_page(root_a, vpn, 1, ppn_for(ASID_A, vpn), LEAF | 64'h100);
+          memory.map_page(root_b, vpn, 1, ppn_for(ASID_A, vpn), LEAF | 64'h100);
+        end else begin
+          map4k(ASID_A, vpn, LEAF ^ (64'($urandom_range(1, 0)) << 1) ^ (64'($urandom_range(1, 0)) << 63));
+          if (i % 5 != 0)
+            map4k(ASID_B, vpn);
+          stress_remappable[vpn] = 1'b1;
+        end
+        if (i % 4 == 0)
+          memory.set_payload(root_a, vpn, slot($urandom_range(2, 0), 2'($urandom_range(3, 0)),
+                                               16'($urandom_range(6, 0)) - 16'd3));
+      end
+      for (int i = 0; i < 4; i++) begin
+        bit [44:0] vpn = vpn_at(20, 0, 1, i, 5 * i);
+        map2m(ASID_A, vpn);
+        map2m(ASID_B, vpn);
+        stress_pages.push_back(vpn);
+        stress_pages.push_back(vpn + 45'd77);
+      end
+      map1g(ASID_A, vpn_at(20, 0, 2, 3, 3));
+      stress_pages.push_back(vpn_at(20, 0, 2, 3, 3));
+      stress_pages.push_back(vpn_at(20, 0, 2, 4, 9));
+
+      set_tune(2'd1, 2'd3, 4'(NUM_WALKERS - 2));
+      u_l2.latency_min = 5;
+      u_l2.latency_max = 60;
+      u_l2.req_ready_pct = 70;
+      u_l2.rsp_gap_pct = 30;
+      u_l2.mrg_ready_pct = 50;
+      rsp_ready_pct = 60;
+      req_gap_pct = 30;
+      redirect(4'd1);
+      fetch_on = 1'b1;
+      fork
+        stress_fetch();
+      join_none
+
+      stop = cycle + 2500;
+      while (cycle < stop) begin
+        int pick = $urandom_range(999, 0);
+        if (offers.size() < 3) begin
+          bit [11:0] asid = ($urandom_range(3, 0) == 0) ? ((ctx == ASID_A) ? ASID_B : ASID_A) : ctx;
+          offer(asid, stress_pages[$urandom_range(stress_pages.size() - 1, 0)]);
+        end
+        if (pick < 6) begin
+          redirect(epoch + 4'(1 + $urandom_range(3, 0)));
+        end else if (pick < 11) begin
+          invalidate(2'($urandom_range(3, 0)), stress_pages[$urandom_range(stress_pages.size() - 1, 0)],
+                     ($urandom_range(1, 0) == 1) ? ASID_B : ASID_A);
+        end else if (pick < 14) begin
+          ctx = (ctx == ASID_A) ? ASID_B : ASID_A;
+          send_context(ctx, root_for(ctx));
+        end else if (pick < 17) begin
+          stress_remap();
+        end
+        @(posedge core_clk);
+      end
+      fetch_on = 1'b0;
+      drain("stress", 20000);
+      u_l2.req_ready_pct = 100;
+      u_l2.rsp_gap_pct = 0;
+      u_l2.mrg_ready_pct = 100;
+      rsp_ready_pct = 100;
+      req_gap_pct = 0;
+      $display("stress: %0d requests, %0d retries, %0d faults, %0d invalidations, %0d merges, %0d L2 reads",
+               u_scoreboard.accepted, u_scoreboard.retries, u_scoreboard.faults, u_scoreboard.invalidations,
+               u_l2.merge_log.size(), u_l2.reads_total);
+    endtask
+
+    static task automatic workload_fetch();
+      int page = 0;
+      while (fetch_on) begin
+        bit [44:0] va = vpn_at(2, 0, 0, 16 + page / 128, 128 + page % 128);
+        for (int beat = 0; beat < 8; beat++)
+          ftq_push(va, va, 1'b1, 4'd1);
+        while (beats.size() > 2)
+          @(posedge core_clk);
+        page = (page + 1) % 256;
+      end
+    endtask
+
+    static task automatic workload_side();
+      bit [31:0] counts[8];
+      while (side_traffic_on) begin
+        snapshot(counts);
+        wait_cycles(20);
+      end
+    endtask
+
+    static task automatic workload_tap();
+      while (side_traffic_on)
+        tap_read_idcode("IDCODE during the workload");
+    endtask
+
+    static task automatic test_workload();
+      bit [31:0]   prior[8];
+      bit [31:0]   after[8];
+      int unsigned taken;
+      int unsigned produced;
+      real         rate;
+      realtime     load_start;
+      realtime     load_end;
+      realtime     idle_start;
+
+      for (int i = 0; i < 128; i++) begin
+        hot_pages.push_back(vpn_at(2, 0, 0, 128 + i, i));
+        map4k(ASID_A, hot_pages[i]);
+      end
+      for (int j = 1; j < 16; j++)
+        map_region(ASID_A, vpn_at(2, 0, 0, j, 128) >> 5);
+      for (int pass = 0; pass < 8; pass++)
+        for (int j = 1; j < 16; j++)
+          cold_pages.push_back(vpn_at(2, 0, 0, j, 128 + pass));
+      for (int page = 0; page < 256; page++)
+        map4k(ASID_A, vpn_at(2, 0, 0, 16 + page / 128, 128 + page % 128));
+
+      u_l2.latency_min = WORKLOAD_LATENCY;
+      u_l2.latency_max = WORKLOAD_LATENCY;
+      foreach (hot_pages[i])
+        offer(ASID_A, hot_pages[i]);
+      drain("workload warm-up");
+      wait_cycles(200);
+      foreach (hot_pages[i])
+        u_scoreboard.mark_hot(ASID_A, hot_pages[i]);
+      redirect(4'd1);
+      snapshot(prior);
+
+      // load window
+      fetch_on = 1'b1;
+      side_traffic_on = 1'b1;
+      fork
+        workload_fetch();
+        workload_side();
+        workload_tap();
+      join_none
+      @(posedge core_clk);
+      u_scoreboard.hit_latency_max = 0;
+      u_l2.reads_outstanding_max = 0;
+      load_start = $realtime;
+      taken = u_scoreboard.accepted;
+      workload_on = 1'b1;
+      wait_cycles(WORKLOAD_WINDOW);
+      rate = real'(u_scoreboard.accepted - taken) / real'(WORKLOAD_WINDOW);
+      load_end = $realtime;
+      workload_on = 1'b0;
+      fetch_on = 1'b0;
+      side_traffic_on = 1'b0;
+      while (u_ahb.busy() || u_tap.busy())
+        @(posedge core_clk);
+      drain("workload");
+      wait_cycles(100);
+      snapshot(after);
+
+      // idle window: clocks running, no requests
+      idle_start = $realtime;
+      wait_cycles(WORKLOAD_IDLE);
+
+      // Fills are produced by demand and lookahead walks (one page each) and delta walks (the 32
+      // pages of a region, all mapped here). Those not dropped are written.
+      produced = (after[2] - prior[2]) + (after[3] - prior[3]) + 32 * (after[4] - prior[4]);
+      $display("FIGURE requests_per_cycle %0.3f", rate);
+      $display("FIGURE hit_latency_max %0d", u_scoreboard.hit_latency_max);
+      $display("FIGURE walks_outstanding_max %0d", u_l2.reads_outstanding_max);
+      $display("FIGURE fills_written %0d", produced - (after[5] - prior[5]));
+      $display("FIGURE fills_dropped %0d", after[5] - prior[5]);
+      $display("FIGURE walks_demand %0d", after[2] - prior[2]);
+      $display("FIGURE walks_lookahead %0d", after[3] - prior[3]);
+      $display("FIGURE walks_delta %0d", after[4] - prior[4]);
+      $display("FIGURE merges_sent %0d", after[6] - prior[6]);
+      $display("FIGURE load_start_ns %0d", longint'(load_start));
+      $display("FIGURE load_end_ns %0d", longint'(load_end));
+      $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      if (rate < 1.0)
+        $display("workload: requests per cycle %0.3f is under the specification's 1.0", rate);
+      if (u_scoreboard.hit_latency_max > 4)
+        bench_fail($sformatf("workload: a hit was answered after %0d cycles, the specification allows 4",
+                             u_scoreboard.hit_latency_max));
+      if (u_scoreboard.hits_timed == 0)
+        bench_fail("workload: no hit was timed");
+    endtask
+  endclass
+
+  // TEST SELECTION
+  initial begin
+    memory = new();
+    model = new(memory);
+    u_l2.memory = memory;
+    u_scoreboard.model = model;
+    root_a = memory.alloc_table();
+    root_b = memory.alloc_table();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    bench::bring_up();
+    case (test_name)
+      "workload":      bench::test_workload();
+      "basic":         bench::test_basic();
+      "review":        bench::test_review();
+      "inval":         bench::test_inval();
+      "scanner":       bench::test_scanner();
+      "delta":         bench::test_delta();
+      "reset_core":    bench::test_reset_core();
+      "reset_fab_tap": bench::test_reset_fab_tap();
+      "regs_mbist":    bench::test_regs_mbist();
+      "stress":        bench::test_stress();
+      default:         bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench::drain("end of the test");
+    bench::wait_cycles(20);
+    if (u_scoreboard.outstanding.size() != 0)
+      bench_fail("requests left without an answer");
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #60us;
+    $display("BENCH FAIL watchdog: %s still running at %0t", test_name, $time);
+    $finish;
+  end
+
+endmodule
