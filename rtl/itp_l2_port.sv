@@ -31,7 +31,6 @@ module itp_l2_port
   output logic                   pte_last,
 
   // MBIST
-  input  logic                   mbist_close,
   output logic                   l2_quiet
 );
 
@@ -53,7 +52,6 @@ module itp_l2_port
   assign clock_en = rst
                   | rd_valid
                   | l2_rsp_valid
-                  | mbist_close
                   | out_valid_q
                   | line_full_q
                   | pte_valid_q
@@ -93,7 +91,7 @@ module itp_l2_port
     end else begin
       out_valid_q <= out_valid_d;
       skid_valid_q <= skid_valid_d;
-      rd_ready_q <= ~skid_valid_d & ~mbist_close;
+      rd_ready_q <= ~skid_valid_d;
     end
   end
 

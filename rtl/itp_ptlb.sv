@@ -86,7 +86,7 @@ module itp_ptlb
   localparam int TAG_G = VPN_W + ASID_W;
   localparam int TAG_SIZE = TAG_G + 1;
   localparam int RSP_W = VPN_W + ASID_W + PPN_W + ATTR_W + 3;
-  localparam int RSP_SLOTS = 5;         // response register and four queue entries
+  localparam int RSP_SLOTS = 9;         // response register and eight queue entries
 
   typedef enum logic [2:0] {
     IDLE,
@@ -119,7 +119,7 @@ module itp_ptlb
   logic [VPN_W-1:0]  s1_vpn;
   logic [ASID_W-1:0] s1_asid;
 
-  assign req_fire = itlb_req_valid && itlb_req_ready;
+  assign req_fire = itlb_req_valid && req_ready_q && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,7 +145,7 @@ module itp_ptlb
   logic       inv_after;
   logic       clear_all;
 
-  assign inv_fire = itlb_inv_valid && itlb_inv_ready;
+  assign inv_fire = itlb_inv_valid && inv_ready_q && !rst;
 
   // A 1 GB page is held as one of its 2 MB parts, so a VA invalidation cannot find the
   // others and becomes an invalidate-all while such an entry may be present.
@@ -176,7 +176,7 @@ module itp_ptlb
     if (rst) begin
       ctx_asid <= '0;
       ctx_root <= '0;
-    end else if (itlb_ctx_valid && itlb_ctx_ready) begin
+    end else if (itlb_ctx_valid && ctx_ready_q) begin
       ctx_asid <= itlb_ctx_asid;
       ctx_root <= itlb_ctx_root;
     end
@@ -663,7 +663,7 @@ module itp_ptlb
   logic [RSP_W-1:0] hit_word;
   logic [RSP_W-1:0] walk_word;
   logic [RSP_W-1:0] rsp_word;
-  logic [2:0]       rsp_count;
+  logic [3:0]       rsp_count;
 
   assign wrsp_fire = wrsp_valid && wrsp_ready;
   assign rsp_fire = itlb_rsp_valid && itlb_rsp_ready;
@@ -695,6 +695,11 @@ module itp_ptlb
   assign itlb_rsp_retry = rsp_word[0];
 
   // PORT CONTROL
+  logic       req_ready_q;
+  logic       inv_ready_q;
+  logic       ctx_ready_q;
+  logic [3:0] wrsp_wait_q;
+  logic       wrsp_starved;
   logic       lookup_block;
   logic       wrsp_waiting;
   logic [3:0] used_base;
@@ -716,9 +721,20 @@ module itp_ptlb
   assign wrsp_waiting = wrsp_valid && !wrsp_ready;
 
   // Every request in stages 1 to 3 holds a response slot until it misses, so that the
-  // hit path never waits. With one slot left a waiting walk response takes it first.
+  // hit path never waits. A walk response takes a slot that a miss left free, and only
+  // after waiting eight cycles does it hold the request port for one.
   assign used_base = 4'(s1_valid) + 4'(s2_valid) + 4'(s3_hit_valid) + 4'(rsp_count) + 4'(wrsp_fire);
-  assign used_wait = used_base + 4'(wrsp_waiting);
+  assign used_wait = used_base + 4'(wrsp_waiting && wrsp_starved);
+
+  always_ff @(posedge clk) begin
+    if (rst || !wrsp_waiting) begin
+      wrsp_wait_q <= '0;
+    end else if (!wrsp_starved) begin
+      wrsp_wait_q <= wrsp_wait_q + 4'd1;
+    end
+  end
+
+  assign wrsp_starved = wrsp_wait_q[3];
 
   // The two pin terms arrive late, so each outcome is compared ahead and they only select.
   always_comb begin
@@ -761,19 +777,24 @@ module itp_ptlb
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      itlb_req_ready <= 1'b0;
-      itlb_inv_ready <= 1'b0;
-      itlb_ctx_ready <= 1'b0;
+      req_ready_q <= 1'b0;
+      inv_ready_q <= 1'b0;
+      ctx_ready_q <= 1'b0;
       wrsp_ready <= 1'b0;
       ptlb_quiet <= 1'b0;
     end else begin
-      itlb_req_ready <= req_ready_next;
-      itlb_inv_ready <= inv_ready_next;
-      itlb_ctx_ready <= !closed;
+      req_ready_q <= req_ready_next;
+      inv_ready_q <= inv_ready_next;
+      ctx_ready_q <= !closed;
       wrsp_ready <= wrsp_ready_next;
       ptlb_quiet <= quiet_next;
     end
   end
+
+  // Reset can rise in mid-cycle, so the readies are also forced low by rst itself.
+  assign itlb_req_ready = req_ready_q && !rst;
+  assign itlb_inv_ready = inv_ready_q && !rst;
+  assign itlb_ctx_ready = ctx_ready_q && !rst;
 
   // EVENTS
   always_ff @(posedge clk) begin

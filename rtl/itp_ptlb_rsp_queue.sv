@@ -12,7 +12,7 @@ module itp_ptlb_rsp_queue #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_word,
   input  logic             out_ready,
-  output logic [2:0]       count      // held words, output register included
+  output logic [3:0]       count      // held words, output register included
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -32,16 +32,17 @@ module itp_ptlb_rsp_queue #(
   logic             next_any;
   logic [WIDTH-1:0] next_word;
 
-  // The register takes the oldest queued word first, then a hit, then a walk response.
+  // The register takes a hit first, so that a hit is never held behind a walk response,
+  // then the oldest queued word, then a walk response.
   assign held = write_ptr - read_ptr;
   assign out_free = !out_valid || out_ready;
-  assign load_entry = out_free && held != '0;
-  assign load_hit = out_free && held == '0 && hit_valid;
-  assign load_walk = out_free && held == '0 && !hit_valid && walk_valid;
+  assign load_hit = out_free && hit_valid;
+  assign load_entry = out_free && !hit_valid && held != '0;
+  assign load_walk = out_free && !hit_valid && held == '0 && walk_valid;
   assign push_hit = hit_valid && !load_hit;
   assign push_walk = walk_valid && !load_walk;
   assign walk_ptr = write_ptr[PTR_W-1:0] + PTR_W'(push_hit);
-  assign count = 3'(held) + 3'(out_valid);
+  assign count = 4'(held) + 4'(out_valid);
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -59,7 +60,7 @@ module itp_ptlb_rsp_queue #(
   // OUTPUT REGISTER
   // The next word is chosen ahead, so that the ready pin only drives the load enable.
   assign next_any = held != '0 || hit_valid || walk_valid;
-  assign next_word = (held != '0) ? entry[read_ptr[PTR_W-1:0]] : hit_valid ? hit_word : walk_word;
+  assign next_word = hit_valid ? hit_word : (held != '0) ? entry[read_ptr[PTR_W-1:0]] : walk_word;
 
   always_ff @(posedge clk) begin
     if (out_free && next_any) begin

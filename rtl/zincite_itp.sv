@@ -432,7 +432,6 @@ module zincite_itp
     .pte_data     (pte_data),
     .pte_payload  (pte_payload),
     .pte_last     (pte_last),
-    .mbist_close  (mbist_close),
     .l2_quiet     (l2_quiet)
   );
 
