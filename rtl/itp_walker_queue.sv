@@ -1,0 +1,64 @@
+// Demand queue of the walker pool, a shift register whose head is always entry 0.
+module itp_walker_queue #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 57
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             full,
+  output logic [3:0]       free
+);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [3:0]       count;
+  logic [3:0]       count_next;
+  logic [3:0]       push_slot;
+
+  assign head_valid = count != 4'd0;
+  assign head_data = entry[0];
+  assign full = count == 4'(DEPTH);
+
+  // COUNT
+  assign count_next = count + {3'b0, push} - {3'b0, pop};
+  assign push_slot = count - {3'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      count <= '0;
+    else
+      count <= count_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      free <= 4'(DEPTH);
+    else
+      free <= 4'(DEPTH) - count_next;
+  end
+
+  // ENTRIES
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic take_push;
+    logic take_shift;
+
+    assign take_push = push && push_slot == 4'(slot);
+    if (slot < DEPTH - 1) begin : g_shift
+      assign take_shift = pop && count > 4'(slot + 1);
+    end else begin : g_last
+      assign take_shift = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (take_push)
+        entry[slot] <= push_data;
+      else if (take_shift)
+        entry[slot] <= entry[(slot + 1) % DEPTH];
+    end
+  end
+
+endmodule
