@@ -1,0 +1,54 @@
+include = "signoff/zincite_itp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# MACROS
+# The copies drop the power tables and leakage of the fakeram views, since
+# macro_mw below carries each macro's whole power.
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/flow/macros/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = { typical = "build/flow/macros/fakeram7_128x64.lib" }
+model = ["models/fakeram7_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# POWER
+[power]
+mode = "func"
+# Three points on each M9 strap of the bump's rail under each bump of the
+# 50 um checkerboard, as the grid step writes them (make bump-feeds).
+sources.VDD = [["M9", 38.393, 13.870], ["M9", 38.393, 19.870], ["M9", 38.393, 25.870], ["M9", 30.393, 13.870], ["M9", 30.393, 19.870], ["M9", 30.393, 25.870], ["M9", 38.393, 113.870], ["M9", 38.393, 119.870], ["M9", 38.393, 125.870], ["M9", 30.393, 113.870], ["M9", 30.393, 119.870], ["M9", 30.393, 125.870], ["M9", 38.393, 213.870], ["M9", 38.393, 215.370], ["M9", 38.393, 216.870], ["M9", 30.393, 213.870], ["M9", 30.393, 215.370], ["M9", 30.393, 216.870], ["M9", 86.393, 63.870], ["M9", 86.393, 69.870], ["M9", 86.393, 75.870], ["M9", 78.393, 63.870], ["M9", 78.393, 69.870], ["M9", 78.393, 75.870], ["M9", 86.393, 163.870], ["M9", 86.393, 169.870], ["M9", 86.393, 175.870], ["M9", 78.393, 163.870], ["M9", 78.393, 169.870], ["M9", 78.393, 175.870], ["M9", 134.393, 13.870], ["M9", 134.393, 19.870], ["M9", 134.393, 25.870], ["M9", 126.393, 13.870], ["M9", 126.393, 19.870], ["M9", 126.393, 25.870], ["M9", 134.393, 113.870], ["M9", 134.393, 119.870], ["M9", 134.393, 125.870], ["M9", 126.393, 113.870], ["M9", 126.393, 119.870], ["M9", 126.393, 125.870], ["M9", 134.393, 213.870], ["M9", 134.393, 215.370], ["M9", 134.393, 216.870], ["M9", 126.393, 213.870], ["M9", 126.393, 215.370], ["M9", 126.393, 216.870]]
+sources.VSS = [["M9", 34.393, 63.870], ["M9", 34.393, 69.870], ["M9", 34.393, 75.870], ["M9", 26.393, 63.870], ["M9", 26.393, 69.870], ["M9", 26.393, 75.870], ["M9", 34.393, 163.870], ["M9", 34.393, 169.870], ["M9", 34.393, 175.870], ["M9", 26.393, 163.870], ["M9", 26.393, 169.870], ["M9", 26.393, 175.870], ["M9", 90.393, 13.870], ["M9", 90.393, 19.870], ["M9", 90.393, 25.870], ["M9", 82.393, 13.870], ["M9", 82.393, 19.870], ["M9", 82.393, 25.870], ["M9", 90.393, 113.870], ["M9", 90.393, 119.870], ["M9", 90.393, 125.870], ["M9", 82.393, 113.870], ["M9", 82.393, 119.870], ["M9", 82.393, 125.870], ["M9", 90.393, 213.870], ["M9", 90.393, 217.370], ["M9", 90.393, 220.870], ["M9", 82.393, 213.870], ["M9", 82.393, 217.370], ["M9", 82.393, 220.870], ["M9", 138.393, 63.870], ["M9", 138.393, 69.870], ["M9", 138.393, 75.870], ["M9", 130.393, 63.870], ["M9", 130.393, 69.870], ["M9", 130.393, 75.870], ["M9", 138.393, 163.870], ["M9", 138.393, 169.870], ["M9", 138.393, 175.870], ["M9", 130.393, 163.870], ["M9", 130.393, 169.870], ["M9", 130.393, 175.870]]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_128x64 = 2.0
