@@ -84,30 +84,32 @@ module itp_walker_fsm
 
   // Two joins can land in one cycle, so a join needs room for both.
   localparam logic [3:0] COUNT_ROOM = 4'd14;
+  // The fill leaves the pool one cycle after the result is taken, and LINGER counts from there.
   localparam logic [2:0] LINGER_START = 3'(LINGER + 1);
   localparam logic [2:0] ROOT_PERM = 3'b011;
 
-  state_t            state_q;
-  state_t            state_d;
-  logic [1:0]        kind_q;
-  logic              stale_q;
-  logic              retry_q;
-  logic [3:0]        count_q;
-  logic [3:0]        count_d;
-  logic [2:0]        linger_q;
-  logic [ASID_W-1:0] asid_q;
-  logic [VPN_W-1:0]  vpn_q;
+  state_t             state_q;
+  state_t             state_d;
+  logic [1:0]         kind_q;
+  logic               stale_q;
+  logic               retry_q;
+  logic [3:0]         count_q;
+  logic [3:0]         count_d;
+  logic [2:0]         linger_q;
+  logic [ASID_W-1:0]  asid_q;
+  logic [VPN_W-1:0]   vpn_q;
   logic [EPOCH_W-1:0] epoch_q;
-  logic [1:0]        depth_q;
-  logic [PPN_W-1:0]  ptr_q;
-  logic [2:0]        level_q;
-  logic [2:0]        perm_q;
-  logic [4:0]        flags_q;
-  logic              size_q;
-  logic              fault_q;
-  logic [1:0]        line_q;
+  logic [1:0]         depth_q;
+  logic [PPN_W-1:0]   ptr_q;
+  logic [2:0]         level_q;
+  logic [2:0]         perm_q;
+  logic [4:0]         flags_q;
+  logic               size_q;
+  logic               fault_q;
+  logic [1:0]         line_q;
 
   // RETURNS
+  // A stale demand restarts from the current root, and any other stale walk is dropped.
   logic demand;
   logic walk_return;
   logic stale_return;

@@ -139,7 +139,7 @@ module itp_walker_pool
     return id;
   endfunction
 
-  // Flags are {G, D, A, PCD, PWT}; permissions are {XD, US, RW}.
+  // Flags hold {G, D, A, PCD, PWT} and permissions hold {XD, US, RW}.
   function automatic logic [ATTR_W-1:0] attributes(input logic [2:0] perm, input logic [4:0] flags);
     logic [ATTR_W-1:0] attr;
     attr[ATTR_RW] = perm[0];
@@ -168,9 +168,11 @@ module itp_walker_pool
   );
 
   // Every invalidation marks every walk stale, so its kind, page and ASID are not used here.
+  // The enables act where candidates are made, and requests already sent are still walked.
   // PTE bits 62:52 reach the delta engine as the line payload. Verilator skips names with "unused".
   logic unused_inputs;
-  assign unused_inputs = ^{inv_kind, inv_vpn, inv_asid, pte_data[62:52], pte_data[11:9]};
+  assign unused_inputs = ^{inv_kind, inv_vpn, inv_asid, cfg_lookahead_en, cfg_delta_en, pte_data[62:52],
+                           pte_data[11:9]};
 
   // DEMAND INPUT
   logic              dmd_in_valid;
@@ -188,6 +190,36 @@ module itp_walker_pool
     if (dmd_valid) begin
       dmd_in_asid <= dmd_asid;
       dmd_in_vpn <= dmd_vpn;
+    end
+  end
+
+  // LINE BEAT INPUT
+  // Beats are registered here, because the line register sits at the east edge.
+  logic                   pte_in_valid;
+  logic [WALKER_ID_W-1:0] pte_in_id;
+  logic [2:0]             pte_in_slot;
+  logic                   pte_in_last;
+  logic [8:0]             pte_in_low;       // P through G
+  logic [PPN_W-1:0]       pte_in_addr;
+  logic                   pte_in_xd;
+  logic [PAYLOAD_W-1:0]   pte_in_payload;
+
+  always_ff @(posedge gclk) begin
+    if (clear)
+      pte_in_valid <= 1'b0;
+    else
+      pte_in_valid <= pte_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pte_valid) begin
+      pte_in_id <= pte_id;
+      pte_in_slot <= pte_slot;
+      pte_in_last <= pte_last;
+      pte_in_low <= pte_data[8:0];
+      pte_in_addr <= pte_data[51:12];
+      pte_in_xd <= pte_data[PTE_XD];
+      pte_in_payload <= pte_payload;
     end
   end
 
@@ -243,8 +275,8 @@ module itp_walker_pool
     logic cand_same_page;
 
     assign wc_rsp_hit[w] = wc_rsp_valid && wc_rsp_id == WALKER_ID_W'(w);
-    assign beat_sel[w] = pte_valid && pte_id == WALKER_ID_W'(w);
-    assign beat_hit[w] = beat_sel[w] && pte_last;
+    assign beat_sel[w] = pte_in_valid && pte_in_id == WALKER_ID_W'(w);
+    assign beat_hit[w] = beat_sel[w] && pte_in_last;
     assign walker_demand[w] = view[w].kind == WALK_DEMAND;
 
     itp_walker_fsm #(
@@ -461,12 +493,11 @@ module itp_walker_pool
   assign join_head = head_join ? (cand_join & (~cand_join + ONE)) : '0;
   assign queue_pop = head_join || head_start;
 
-  assign la_drop = cand_lookahead
-                   && (!cfg_lookahead_en || mbist_close || la_hold_epoch != epoch_cur || cand_seen != '0);
+  assign la_drop = cand_lookahead && (mbist_close || la_hold_epoch != epoch_cur || cand_seen != '0);
   assign la_start = cand_lookahead && !la_drop && walker_free != '0 && prefetch_room;
   assign la_used = la_drop || la_start;
 
-  assign dw_drop = cand_delta && (!cfg_delta_en || mbist_close || !cand_ctx || cand_seen != '0);
+  assign dw_drop = cand_delta && (mbist_close || !cand_ctx || cand_seen != '0);
   assign dw_start = cand_delta && !dw_drop && walker_free != '0 && prefetch_room;
   assign dw_used = dw_drop || dw_start;
 
@@ -587,7 +618,8 @@ module itp_walker_pool
 
   // LINE BEATS
   walker_view_t     beat_view;
-  logic [PPN_W-1:0] pte_addr;
+  logic             pte_present;
+  logic             pte_ps;
   logic [2:0]       beat_combined;
   logic             beat_walk;
   logic             beat_demand;
@@ -608,21 +640,22 @@ module itp_walker_pool
     end
   end
 
-  assign pte_addr = pte_data[51:12];
-  assign beat_combined = {beat_view.perm[2] || pte_data[PTE_XD],
-                          beat_view.perm[1] && pte_data[PTE_US],
-                          beat_view.perm[0] && pte_data[PTE_RW]};
+  assign pte_present = pte_in_low[PTE_P];
+  assign pte_ps = pte_in_low[PTE_PS];
+  assign beat_combined = {beat_view.perm[2] || pte_in_xd,
+                          beat_view.perm[1] && pte_in_low[PTE_US],
+                          beat_view.perm[0] && pte_in_low[PTE_RW]};
 
   // Decode
   assign beat_walk = !beat_view.line_phase;
   assign beat_demand = beat_view.kind == WALK_DEMAND;
   assign beat_delta = beat_view.kind == WALK_DELTA;
   assign beat_upper = beat_view.level == 3'd5 || beat_view.level == 3'd4;
-  assign beat_fault = beat_walk && (!pte_data[PTE_P] || (pte_data[PTE_PS] && beat_upper));
-  assign beat_pointer = beat_walk && pte_data[PTE_P] && !pte_data[PTE_PS] && beat_view.level != 3'd1;
-  assign beat_leaf_4k = beat_walk && pte_data[PTE_P] && beat_view.level == 3'd1;
-  assign beat_leaf_2m = beat_walk && pte_data[PTE_P] && pte_data[PTE_PS] && beat_view.level == 3'd2;
-  assign beat_leaf_1g = beat_walk && pte_data[PTE_P] && pte_data[PTE_PS] && beat_view.level == 3'd3;
+  assign beat_fault = beat_walk && (!pte_present || (pte_ps && beat_upper));
+  assign beat_pointer = beat_walk && pte_present && !pte_ps && beat_view.level != 3'd1;
+  assign beat_leaf_4k = beat_walk && pte_present && beat_view.level == 3'd1;
+  assign beat_leaf_2m = beat_walk && pte_present && pte_ps && beat_view.level == 3'd2;
+  assign beat_leaf_1g = beat_walk && pte_present && pte_ps && beat_view.level == 3'd3;
   assign beat_leaf = beat_leaf_4k || beat_leaf_2m || beat_leaf_1g;
 
   // Walker actions, taken on the last beat of a read that is not stale
@@ -635,17 +668,17 @@ module itp_walker_pool
   // A 1 GB leaf is held as the 2 MB page that contains the VA.
   always_comb begin
     if (beat_leaf_1g)
-      beat_ppn = {pte_addr[PPN_W-1:18], beat_view.vpn[17:9], 9'b0};
+      beat_ppn = {pte_in_addr[PPN_W-1:18], beat_view.vpn[17:9], 9'b0};
     else if (beat_leaf_2m)
-      beat_ppn = {pte_addr[PPN_W-1:9], 9'b0};
+      beat_ppn = {pte_in_addr[PPN_W-1:9], 9'b0};
     else
-      beat_ppn = pte_addr;
+      beat_ppn = pte_in_addr;
   end
 
   assign beat_ptr = beat_fault ? '0 : beat_ppn;
   assign beat_perm = beat_fault ? '0 : beat_combined;
-  assign beat_flags = beat_fault ? '0 : {pte_data[PTE_G], pte_data[PTE_D], pte_data[PTE_A],
-                                         pte_data[PTE_PCD], pte_data[PTE_PWT]};
+  assign beat_flags = beat_fault ? '0 : {pte_in_low[PTE_G], pte_in_low[PTE_D], pte_in_low[PTE_A],
+                                         pte_in_low[PTE_PCD], pte_in_low[PTE_PWT]};
   assign beat_size = beat_leaf_2m || beat_leaf_1g;
 
   // FILLS, LEAF EVENTS AND WALK-CACHE FILLS
@@ -660,12 +693,12 @@ module itp_walker_pool
   logic [4:0]          leaf_page;
   logic [PPN_W-1:0]    out_ppn;
 
-  assign fill_now = pte_valid && !beat_view.stale && pte_data[PTE_A]
-                    && (beat_view.line_phase ? pte_data[PTE_P] : beat_leaf);
-  assign leaf_now = pte_valid && pte_last && !beat_view.stale
+  assign fill_now = pte_in_valid && !beat_view.stale && pte_in_low[PTE_A]
+                    && (beat_view.line_phase ? pte_present : beat_leaf);
+  assign leaf_now = pte_in_valid && pte_in_last && !beat_view.stale
                     && (beat_view.line_phase || (beat_leaf_4k && beat_demand));
   // PML5 entries are not cached.
-  assign wc_fill_now = pte_valid && !beat_view.stale && beat_pointer && beat_view.level != 3'd5;
+  assign wc_fill_now = pte_in_valid && !beat_view.stale && beat_pointer && beat_view.level != 3'd5;
   assign beat_out = fill_now || leaf_now || wc_fill_now;
 
   always_ff @(posedge gclk) begin
@@ -684,7 +717,7 @@ module itp_walker_pool
     if (beat_out) begin
       out_asid <= beat_view.asid;
       out_region <= beat_view.vpn[VPN_W-1:5];
-      fill_page <= beat_view.line_phase ? {beat_view.line, pte_slot} : beat_view.vpn[4:0];
+      fill_page <= beat_view.line_phase ? {beat_view.line, pte_in_slot} : beat_view.vpn[4:0];
       leaf_page <= beat_view.line_phase ? {beat_view.line, 3'b0} : beat_view.vpn[4:0];
       out_ppn <= beat_ppn;
       fill_attr <= attributes(beat_combined, beat_flags);
@@ -695,7 +728,7 @@ module itp_walker_pool
       leaf_depth <= beat_view.line_phase ? beat_view.depth : 2'd0;
       leaf_addr <= {beat_view.ptr, beat_view.vpn[8:5], beat_view.line_phase ? beat_view.line
                                                                            : beat_view.vpn[4:3]};
-      leaf_payload <= pte_payload;
+      leaf_payload <= pte_in_payload;
       wc_fill_level <= beat_view.level;
       wc_fill_perm <= beat_combined;
     end
@@ -775,7 +808,7 @@ module itp_walker_pool
   logic quiet_now;
   logic idle;
 
-  assign quiet_now = walker_busy == '0 && !head_valid && !dmd_in_valid
+  assign quiet_now = walker_busy == '0 && !head_valid && !dmd_in_valid && !pte_in_valid
                      && !la_hold_valid && !dw_hold_valid && !wrsp_valid && !wc_req_valid && !rd_valid
                      && !fill_valid && !leaf_valid && !wc_fill_valid;
 

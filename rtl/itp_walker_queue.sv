@@ -16,37 +16,36 @@ module itp_walker_queue #(
 
   logic [WIDTH-1:0] entry [DEPTH];
   logic [3:0]       count;
-  logic [3:0]       count_next;
-  logic [3:0]       push_slot;
 
   assign head_valid = count != 4'd0;
   assign head_data = entry[0];
   assign full = count == 4'(DEPTH);
 
-  // COUNT
-  assign count_next = count + {3'b0, push} - {3'b0, pop};
-  assign push_slot = count - {3'b0, pop};
-
+  // COUNT AND FREE SLOTS
+  // Pop is decided late in the cycle, so it only selects between values prepared from flops.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       count <= '0;
-    else
-      count <= count_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
       free <= 4'(DEPTH);
-    else
-      free <= 4'(DEPTH) - count_next;
+    end else if (push && !pop) begin
+      count <= count + 4'd1;
+      free <= free - 4'd1;
+    end else if (pop && !push) begin
+      count <= count - 4'd1;
+      free <= free + 4'd1;
+    end
   end
 
   // ENTRIES
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic at_tail;
+    logic past_tail;
     logic take_push;
     logic take_shift;
 
-    assign take_push = push && push_slot == 4'(slot);
+    assign at_tail = count == 4'(slot);
+    assign past_tail = count == 4'(slot + 1);
+    assign take_push = push && (pop ? past_tail : at_tail);
     if (slot < DEPTH - 1) begin : g_shift
       assign take_shift = pop && count > 4'(slot + 1);
     end else begin : g_last
