@@ -2,7 +2,7 @@
 package itp_pkg;
 
   // SIZING
-  localparam int NUM_WALKERS = 8;
+  localparam int NUM_WALKERS = 6;
   localparam int WALKER_ID_W = 4;
   localparam int DEMAND_QUEUE_DEPTH = 8;
 
