@@ -1,0 +1,57 @@
+include flow/flow.mk
+-include flow/ci.mk
+
+SIGNOFF := signoff run signoff/zincite_itp.toml
+SIGNOFF_OUT := build/signoff
+SIM := build/sim
+
+.PHONY: all sim bench mutants coverage early vt vt-case docs ci ci-function ci-layout signoff clean-signoff
+
+all: place
+
+# SIMULATION
+# The testbench's runs in Verilator, as sign-off builds them.
+sim:
+	@mkdir -p $(SIM)
+	python3 scripts/bench_files.py > $(SIM)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top zincite_itp_tb \
+	    -f $(SIM)/files.f -j $(THREADS) --Mdir $(SIM)/obj --timescale 1ns/1ps > $(SIM)/build.log 2>&1 \
+	    || (tail -20 $(SIM)/build.log; exit 1)
+	python3 scripts/bench_runs.py $(SIM)
+
+# SIGN-OFF GROUPS
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(THREADS)
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants -j 6
+
+early: $(FLOW)/4_global.def
+	$(SIGNOFF) --early $(FLOW)/4_global.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
+
+# SLVT SHARE
+vt: $(FLOW)/synth.v
+	python3 scripts/vt_share.py $(FLOW)/synth.v
+
+vt-case:
+	! python3 scripts/vt_share.py tests/cases/vt_share_over.v > /dev/null
+	@echo "vt_share fails the netlist over the limit, as it must"
+
+# DOCUMENTS
+docs:
+	@mkdir -p build/doc
+	for file in doc/*.rst runs/*.rst README.rst; do \
+	    python3 -m docutils --halt=warning $$file build/doc/$$(basename $$file .rst).html || exit 1; \
+	done
+
+# LANDING CHECKS
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function: bench
+	$(MAKE) mutants
+
+ci-layout: vt-case check-layout-case docs
+	$(MAKE) global
+	$(MAKE) vt ci-gate ci-gate-case equiv check-layout
+	$(MAKE) early
