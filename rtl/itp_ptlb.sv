@@ -114,6 +114,9 @@ module itp_ptlb
   );
 
   // REQUEST PORT
+  logic              req_ready_q;
+  logic              inv_ready_q;
+  logic              ctx_ready_q;
   logic              req_fire;
   logic              s1_valid;
   logic [VPN_W-1:0]  s1_vpn;
@@ -695,9 +698,6 @@ module itp_ptlb
   assign itlb_rsp_retry = rsp_word[0];
 
   // PORT CONTROL
-  logic       req_ready_q;
-  logic       inv_ready_q;
-  logic       ctx_ready_q;
   logic [3:0] wrsp_wait_q;
   logic       wrsp_starved;
   logic       lookup_block;
