@@ -19,3 +19,13 @@ OPENROAD_CMD = $(PINNED) openroad -exit -no_init
 VIEW_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD)
 
 endif
+
+# FOUR-STATE SIMULATION
+# Every testbench run in the simulator's four-state mode, where a control
+# output that stays unknown after reset fails the bench's own checks.
+FOUR_STATE := build/four_state
+
+sim-four-state:
+	@mkdir -p $(FOUR_STATE)
+	python3 scripts/bench_files.py > $(FOUR_STATE)/files.f
+	python3 scripts/bench_runs.py $(FOUR_STATE) $(SIM_CMD) -f $(FOUR_STATE)/files.f --top zincite_itp_tb --timescale 1ns/1ps
