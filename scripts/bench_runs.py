@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Runs every plusargs entry of design.json's bench and fails on any run that does not end in BENCH PASS."""
+"""Runs every plusargs entry of design.json's bench and fails on any run that does not end in BENCH PASS.
+
+Usage: bench_runs.py FOLDER [COMMAND ...]; without a command the Verilator build in FOLDER/obj runs."""
 import json
 import subprocess
 import sys
 import time
 
 folder = sys.argv[1]
+command = sys.argv[2:] or [f"{folder}/obj/Vzincite_itp_tb"]
 design = json.load(open("design.json"))
 period = design["clocks"][0]["period_ns"]
 failed = []
@@ -15,8 +18,8 @@ for plusargs in design["bench"]["plusargs"]:
     start = time.time()
     with open(log, "w") as output:
         try:
-            code = subprocess.run([f"{folder}/obj/Vzincite_itp_tb", *plusargs.split(), f"+period_ns={period}"],
-                                  stdout=output, stderr=subprocess.STDOUT, timeout=120).returncode
+            code = subprocess.run([*command, *plusargs.split(), f"+period_ns={period}"],
+                                  stdout=output, stderr=subprocess.STDOUT, timeout=600).returncode
         except subprocess.TimeoutExpired:
             code = "timeout"
     lines = [line.rstrip() for line in open(log) if line.strip() and not line.startswith("- ")]
