@@ -98,7 +98,8 @@ module itp_delta_engine
   assign dw_region = cand_q[0].region;
   assign dw_depth = cand_q[0].depth;
 
-  assign l2_mrg_valid = merge_valid_q[0];
+  // Reset can rise in mid-cycle, so the merge valid is also forced low by rst itself.
+  assign l2_mrg_valid = merge_valid_q[0] && !rst;
   assign l2_mrg_addr = merge_q[0].addr;
   assign l2_mrg_payload = merge_q[0].payload;
 

@@ -667,9 +667,10 @@ module itp_ptlb
   logic [RSP_W-1:0] walk_word;
   logic [RSP_W-1:0] rsp_word;
   logic [3:0]       rsp_count;
+  logic             rsp_out_valid;
 
   assign wrsp_fire = wrsp_valid && wrsp_ready;
-  assign rsp_fire = itlb_rsp_valid && itlb_rsp_ready;
+  assign rsp_fire = rsp_out_valid && itlb_rsp_ready;
   assign hit_word = {s3_vpn, s3_asid, s3_ppn, s3_attr, s3_size, 1'b0, 1'b0};
   assign walk_word = {wrsp_vpn, wrsp_asid, wrsp_ppn, wrsp_attr, wrsp_size, wrsp_fault, wrsp_retry};
 
@@ -683,7 +684,7 @@ module itp_ptlb
     .hit_word   (hit_word),
     .walk_valid (wrsp_fire),
     .walk_word  (walk_word),
-    .out_valid  (itlb_rsp_valid),
+    .out_valid  (rsp_out_valid),
     .out_word   (rsp_word),
     .out_ready  (itlb_rsp_ready),
     .count      (rsp_count)
@@ -703,7 +704,6 @@ module itp_ptlb
   logic       lookup_block;
   logic       wrsp_waiting;
   logic [3:0] used_base;
-  logic [3:0] used_wait;
   logic [3:0] dmd_base;
   logic       req_room;
   logic       used_low;
@@ -721,13 +721,13 @@ module itp_ptlb
   assign wrsp_waiting = wrsp_valid && !wrsp_ready;
 
   // Every request in stages 1 to 3 holds a response slot until it misses, so that the
-  // hit path never waits. A walk response takes a slot that a miss left free, and only
-  // after waiting eight cycles does it hold the request port for one.
+  // hit path never waits. A walk response takes a slot that a miss left free, and a
+  // queued word leaves in a cycle without a hit. A walk response or queued word that has
+  // waited eight cycles of back-to-back requests holds the request port for one cycle.
   assign used_base = 4'(s1_valid) + 4'(s2_valid) + 4'(s3_hit_valid) + 4'(rsp_count) + 4'(wrsp_fire);
-  assign used_wait = used_base + 4'(wrsp_waiting && wrsp_starved);
 
   always_ff @(posedge clk) begin
-    if (rst || !wrsp_waiting) begin
+    if (rst || !(wrsp_waiting || rsp_count > 4'd1) || !req_ready_q) begin
       wrsp_wait_q <= '0;
     end else if (!wrsp_starved) begin
       wrsp_wait_q <= wrsp_wait_q + 4'd1;
@@ -740,19 +740,19 @@ module itp_ptlb
   always_comb begin
     case ({req_fire, rsp_fire})
       2'b10: begin
-        req_room = used_wait <= 4'(RSP_SLOTS - 2);
+        req_room = used_base <= 4'(RSP_SLOTS - 2);
         used_low = used_base <= 4'(RSP_SLOTS - 3);
         used_last = used_base == 4'(RSP_SLOTS - 2);
         used_none = 1'b0;
       end
       2'b01: begin
-        req_room = used_wait <= 4'(RSP_SLOTS);
+        req_room = used_base <= 4'(RSP_SLOTS);
         used_low = used_base <= 4'(RSP_SLOTS - 1);
         used_last = used_base == 4'(RSP_SLOTS);
         used_none = used_base == 4'd1;
       end
       default: begin
-        req_room = used_wait <= 4'(RSP_SLOTS - 1);
+        req_room = used_base <= 4'(RSP_SLOTS - 1);
         used_low = used_base <= 4'(RSP_SLOTS - 2);
         used_last = used_base == 4'(RSP_SLOTS - 1);
         used_none = used_base == 4'd0 && !req_fire;
@@ -765,7 +765,7 @@ module itp_ptlb
                     + 4'(s2_valid && !s2_buffer_hit) + 4'(s1_valid);
   assign dmd_room = req_fire ? dmd_free > dmd_base + 4'd1 : dmd_free > dmd_base;
 
-  assign req_ready_next = !closed && !inv_fire && !lookup_block && req_room && dmd_room;
+  assign req_ready_next = !closed && !inv_fire && !lookup_block && !wrsp_starved && req_room && dmd_room;
   assign wrsp_ready_next = used_low || (used_last && !req_ready_next);
   assign inv_ready_next = !closed && !inv_fire && inv_state_next == IDLE;
   assign quiet_next = used_none
@@ -791,7 +791,9 @@ module itp_ptlb
     end
   end
 
-  // Reset can rise in mid-cycle, so the readies are also forced low by rst itself.
+  // Reset can rise in mid-cycle, so the readies and the response valid are also forced
+  // low by rst itself.
+  assign itlb_rsp_valid = rsp_out_valid && !rst;
   assign itlb_req_ready = req_ready_q && !rst;
   assign itlb_inv_ready = inv_ready_q && !rst;
   assign itlb_ctx_ready = ctx_ready_q && !rst;
