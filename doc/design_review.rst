@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Each row below is a fault shown by its failing case,
-with the change made to the plan and the testbench run (``+test=<name>`` of
-``tb/zincite_itp_tb.sv``) or sign-off check that covers it. Rows S1 to S6 come
-from a second review of the plan, and each of them held against the first plan.
+with the change made to the plan and what covers it now. That is a testbench run
+(``+test=<name>`` of ``tb/zincite_itp_tb.sv``, all eleven of which pass), a flow
+stage or a sign-off check. Where the covering run does not exist yet, the row says
+so. Rows S1 to S6 come from a second review of the plan, and each of them held
+against the first plan.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,8 @@ from a second review of the plan, and each of them held against the first plan.
      - serious
      - A completed walk stays joinable for 6 cycles after its fill, and a join is
        made only on {ASID, VPN}.
-     - ``+test=review``, a second demand placed around the final line response
+     - ``+test=review``, with a second demand placed around the final line
+       response
    * - R4
      - With single-port macros and a lookup in every cycle, fills were never
        written.
@@ -55,12 +58,12 @@ from a second review of the plan, and each of them held against the first plan.
        takes candidates from all four payloads.
      - ``+test=review``
    * - R6
-     - MBIST started with 8 walks out and a line response held back. The walks
-       were cleared, a request never got its response, and the held line later
-       reached a new walk with the same ID.
+     - MBIST started with every walker busy and a line response held back. The
+       walks were cleared, a request never got its response, and the held line
+       later reached a new walk with the same ID.
      - serious
-     - A start closes the request ports and waits until nothing is outstanding
-       before the muxes switch.
+     - A start closes the request ports and lets the demand walks finish. The
+       muxes switch once nothing has been outstanding for four cycles.
      - ``+test=regs_mbist``
    * - R7
      - During the 128-cycle sweep for ASID 5, a restarted demand hit PDE-level set
@@ -74,40 +77,47 @@ from a second review of the plan, and each of them held against the first plan.
        edge, so ``l2_req_valid`` and ``itlb_rsp_valid`` came out unknown.
      - serious
      - The synchronized reset enables every clock gate of its domain.
-     - four-state reset simulation on RTL and netlist, ``+test=reset_core``
+     - ``+test=reset_core``, and every testbench run in four-state simulation
+       on RTL (make sim-four-state). The four-state runs on the netlist are not
+       run yet.
    * - R9
      - In shift the macros' unconditioned 50 ps input hold checks saw drivers
        of other groups launching about 130 to 400 ps early at FF.
      - serious
      - Wrappers hold ``ce`` low and stop the macro clock in shift. A macro, its
        wrapper and its MBIST stage share one group.
-     - sign-off shift-mode hold at FF, netlist shift simulation
+     - sign-off shift-mode hold at FF and the netlist shift simulation, both
+       not run yet
    * - R10
      - Sign-off added its macro power to the fakeram Liberty's own 2.5 mW, giving
        5.5 mW per macro instead of 3.0 (0.8 instead of 0.3 in shift).
      - serious
      - Sign-off reads macro Liberty copies without power tables.
-     - sign-off power (28.0 mW and 3.6 mW of macros) and IR in both workloads
+     - sign-off power (28.0 mW and 3.6 mW of macros) and IR in both workloads,
+       not run yet. The Liberty copies are built by the flow.
    * - R11
      - Chains run G3 to G0, so no single mean arrival of ``core_clk`` kept the
        scan_in and scan_out registers within the port window.
      - serious
      - A generated clock on each group mux, and each port constrained against
        its register's group clock (scan ports changed by S5).
-     - sign-off shift-mode timing at SS and FF, port skew and hold
+     - sign-off shift-mode timing at SS and FF, port skew and hold, not run
+       yet
    * - R12
      - An AHB output held to 1.0 ns outside in capture, where the fabric flops run
        at 1.111 ns, had 78 ps inside.
      - serious
      - 1.0 ns only where ``fab_clk`` runs. In shift and capture the AHB ports
        take half the period.
-     - sign-off capture-mode setup at SS on ``ahb_`` outputs
+     - placed capture-mode timing at SS with ideal clocks (flow report
+       stage). Sign-off capture-mode setup at SS is not run yet.
    * - R13
      - The delay cells are about 47% faster at FF, so a 250 ps step is about 134
        ps there.
      - minor
      - Steps are SS figures, given at SS, TT and FF in the plan.
-     - stagger-step script at SS, TT and FF
+     - shift-mode clock arrival of the layout at SS, TT and FF, not run yet.
+       Until then the steps are estimates from the Liberty.
    * - R14
      - After a core reset alone the core's configuration went back to defaults
        while the registers still read the programmed values.
@@ -118,8 +128,8 @@ from a second review of the plan, and each of them held against the first plan.
      - A merge learned or queued before an invalidation wrote bits 58:52 of a
        line that the OS had freed and reused for data.
      - serious
-     - An invalidation clears the record and drops merges not yet offered, and
-       waits while a merge is offered.
+     - An invalidation clears the record, drops the queued merges and withdraws
+       the merge on offer.
      - ``+test=delta``
    * - S2
      - A demand of ASID 5 restarted after a switch to ASID 7 walked ASID 7's
@@ -149,8 +159,8 @@ from a second review of the plan, and each of them held against the first plan.
      - serious
      - Lockup latch per chain, transparent while the undelayed clock is low, and
        scan ports constrained against the undelayed ``core_clk``.
-     - sign-off shift-mode hold at FF, netlist shift simulation with ``scan_in``
-       changed at the undelayed edge
+     - sign-off shift-mode hold at FF and the netlist shift simulation with
+       ``scan_in`` changed at the undelayed edge, both not run yet
    * - S6
      - A read of line X outstanding across a 10-cycle core reset returned after
        it and was taken as the new read of line Y with the same ID.

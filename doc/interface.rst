@@ -18,14 +18,17 @@ from one transfer to the first cycle of the valid that follows, as a testbench
 sampling at rising edges sees them.
 
 - An output's valid, once high, stays high with its payload stable until the
-  transfer. The only exception is a core reset, which drops every offered
-  transfer (see Resets).
+  transfer. A core reset drops every offered transfer (see Resets). The one other
+  exception is ``l2_mrg``. An accepted invalidation withdraws the merge on offer,
+  so ``l2_mrg_valid`` may fall without a transfer within four cycles after an
+  ``itlb_inv`` transfer.
 - The block acts only on transfers. An input's valid may fall again without a
   transfer.
-- Every ready and valid output comes from a flop, so no ready depends on what the
+- Every ready and valid output comes from flops, so no ready depends on what the
   other side drives in the same cycle. Every input is registered next to its pin.
-- While the logic behind a port is in reset, its ready outputs and valid outputs
-  are low, and it accepts no transfer.
+- While the logic behind a port is in reset, its ready and valid outputs are low,
+  apart from two valids in the first cycle of a core reset (see Resets), and it
+  accepts no transfer.
 - While MBIST is closing or running, the ready of every request port
   (``ftq``, ``redir``, ``itlb_req``, ``itlb_inv``, ``itlb_ctx``) is low.
 - ``ftq_ready`` and ``redir_ready`` are high whenever the core is out of reset and
@@ -476,18 +479,21 @@ South
      - half period
      - active low
 
-In test mode ``fab_clk`` is replaced by ``core_clk`` inside the block, and the AHB
-ports are timed against it. ``scan_out`` is tied low in RTL and carries the chain
-outputs after the layout flow has stitched them. ``test_mode`` is changed only
-with every clock stopped.
+In test mode ``fab_clk`` is replaced inside the block by ``clk_g[3]``, the clock
+of stagger group G3, which is ``core_clk`` in capture and the G3 tap of the delay
+line in shift. The AHB ports are timed against it. ``scan_out`` is tied low in RTL
+and carries the chain outputs after the layout flow has stitched them.
+``test_mode`` is changed only with every clock stopped.
 
 
 ITLB requests and responses
 ---------------------------
 
 The block accepts one request a cycle. ``itlb_req_ready`` is low in reset, while
-MBIST is closing or running, during an ASID sweep, and while the block cannot
-reserve a demand-queue slot or a response slot for another request.
+MBIST is closing or running, after an invalidation (see Ready under Context and
+invalidation), and while the block cannot reserve a demand-queue slot or a
+response slot for another request. A walk response that has waited eight cycles
+for a response slot also holds ``itlb_req_ready`` low for one cycle.
 
 Every accepted request gets exactly one response. Responses come out of order (a
 hit passes a miss), so each echoes the request's VA and ASID, and the ITLB matches
@@ -541,10 +547,10 @@ them on {VA, ASID}.
 
 Latency. A request that transfers in cycle t and hits the prefetch TLB or the
 fill buffer has ``itlb_rsp_valid`` high in cycle t+4, and can transfer in that
-cycle, when ``itlb_rsp_ready`` has been high since cycle t and no earlier response
-is waiting.
-A hit is never held back by a walk response. Walk responses have no bound, since
-they wait for the L2.
+cycle, whenever ``itlb_rsp_ready`` is high in cycle t+3 or no response is offered
+then. A hit goes ahead of every waiting response, so it is never held back by a
+walk response. A waiting response goes out in the first cycle in which no new hit
+is ready. Walk responses have no bound, since they wait for the L2.
 
 Which requests hit is not specified beyond this. A translation is installed when
 its walk completes (see What is installed) and stays until an invalidation or a
@@ -709,11 +715,11 @@ Context
 ~~~~~~~
 
 ``itlb_ctx`` carries the ASID and the root PPN of the context that runs now.
-``itlb_ctx_ready`` is high except in reset and MBIST. A context transfer applies to every walk
-dispatched or restarted after it, so a miss that transfers after the context is
-walked in the new context (or answered with retry), and a miss accepted before it
-may be walked in either. Walks already dispatched keep the ASID and root they
-captured. A context change invalidates
+``itlb_ctx_ready`` is high except in reset and while MBIST is closing or running.
+A context transfer applies to every walk dispatched or restarted after it, so a
+miss that transfers after the context is walked in the new context (or answered
+with retry), and a miss accepted before it may be walked in either. Walks already
+dispatched keep the ASID and root they captured. A context change invalidates
 nothing, because every entry is tagged by ASID. After a core reset the context is
 ASID 0 with root PPN 0, so the core sends a context before its first miss.
 
@@ -743,8 +749,9 @@ Every kind also:
   the entries of that ASID)
 - marks every walk in flight stale
 - clears the scanner's recent-page filter
-- clears the delta engine's previous-region record and drops every merge not yet
-  offered on ``l2_mrg``
+- clears the delta engine's previous-region record, drops every queued merge and
+  withdraws the merge offered on ``l2_mrg``
+- leaves the delta engine's visited-region filter and candidate FIFO as they are
 
 While any translation from a 1 GB leaf may be in the prefetch TLB or the fill
 buffer, invalidate-by-VA acts as invalidate-all. The flag is set when a walk
@@ -755,19 +762,24 @@ Order. A request that transfers in the same cycle as the invalidation or earlier
 may be answered with a translation from before it. A request that transfers in a
 later cycle never is, either from the prefetch TLB or from a walk.
 
-Stale walks. A stale demand walk (or any walk a demand has joined) restarts from
-the root of the current context when its outstanding read returns, and its ASID
-is checked again then. A stale lookahead or delta walk is dropped when its read
-returns. No response, install, leaf event or merge ever comes from a stale walk's
-earlier reads.
+Stale walks. A stale demand walk (or any walk a demand has joined) restarts in the
+current context when its outstanding walk-cache answer or read returns, and its
+ASID is checked again then. A stale lookahead or delta walk is dropped when its
+walk-cache answer or read returns. No response, install, leaf event or merge ever
+comes from a stale walk's earlier reads.
 
-Ready. Invalidations of kind VA and all can be taken one a cycle. After an ASID
-invalidation in cycle t, ``itlb_inv_ready`` and ``itlb_req_ready`` are low from
-cycle t+2 (a request can still transfer in cycle t+1) until the sweeps of the
-prefetch TLB (256 sets) and the PDE-level cache (128 sets) have ended, about 260
-cycles. ``itlb_inv_ready`` is also low while a merge is offered on ``l2_mrg``, and
-in reset and MBIST. It rises between two merges, so an invalidation waits for at
-most the merge being offered.
+Ready. After an invalidation that transfers in cycle t, ``itlb_inv_ready`` and
+``itlb_req_ready`` are low in cycle t+1.
+
+- An invalidation that acts as invalidate-all holds them no longer, so the next
+  invalidation or request can transfer in cycle t+2.
+- One of kind VA holds ``itlb_req_ready`` low until cycle t+3 and
+  ``itlb_inv_ready`` until cycle t+4.
+- One of kind ASID holds both low until the sweeps of the prefetch TLB (256 sets)
+  and the PDE-level cache (128 sets) have ended, about 260 cycles.
+
+``itlb_inv_ready`` is also low in reset and while MBIST is closing or running. It
+never waits for a merge.
 
 
 L2 port
@@ -777,13 +789,16 @@ Reads
 ~~~~~
 
 Each read asks for one 64-byte line of page-table entries. ``l2_req_id`` is the
-number of the walker that reads, 0 to ``NUM_WALKERS`` - 1, and a walker has at
-most one read outstanding, so no two outstanding reads share an ID. The L2
+number of the walker that reads, 0 to 5 (``NUM_WALKERS`` - 1), and a walker has
+at most one read outstanding, so no two outstanding reads share an ID. The L2
 answers each read exactly once with the whole line and the same ID, in any order
-and after any latency of one cycle or more. ``l2_rsp_ready`` is low in reset,
-while MBIST runs, and for eight cycles after a line for a delta walk, whose eight
-PTEs are taken one a cycle. A response whose ID has no read outstanding is an L2
-fault that the block does not tolerate.
+and after any latency of one cycle or more. A response whose ID has no read
+outstanding is an L2 fault that the block does not tolerate.
+
+``l2_rsp_ready`` is low in reset and for the seven cycles after a line for a delta
+walk is taken, because its eight PTEs go inward one a cycle. While a delta walk's
+line read is outstanding, ``l2_rsp_ready`` also falls for the one cycle after
+every line taken, since the block knows only then which walker the line is for.
 
 Merges
 ~~~~~~
@@ -791,8 +806,8 @@ Merges
 A merge writes the 56-bit payload into bits 58:52 of the eight PTEs of line
 ``l2_mrg_addr`` (PTE k takes payload bits 7k+6:7k) and leaves every other bit of
 the line as it is. The L2 performs a merge when it accepts it, ordered before
-every read that it accepts later. The L2 must accept a merge without waiting for
-any other transfer of the block, because ``itlb_inv_ready`` waits for it.
+every read that it accepts later. An invalidation withdraws the merge on offer
+(see Transfers), and a merge that the L2 accepted before stands.
 
 Flush at a core reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -806,8 +821,9 @@ discarded before the block reuses their IDs. The handshake is four-phase:
    them, and then raises ``l2_flush_ack``. Merges it already accepted stand.
 3. Once ``core_rst_n`` has risen and its synchronizer has released, and
    ``l2_flush_ack`` is seen high, ``l2_flush_req`` falls.
-4. The L2 lowers ``l2_flush_ack``. Once it is seen low, the core logic leaves
-   reset and its ports open in the next cycle.
+4. The L2 lowers ``l2_flush_ack``. The core logic leaves reset at the second
+   ``core_clk`` edge after the ack is low at the pin, and its ports open as
+   given under Resets.
 
 ``l2_flush_ack`` must be low whenever ``l2_flush_req`` has been low. The L2 may
 raise the ack while ``core_rst_n`` is still low, and the block then waits for the
@@ -831,21 +847,28 @@ A beat is one ``ftq`` transfer. It carries ``ftq_va0`` always and ``ftq_va1`` wh
   Two addresses on one page therefore give at most one candidate.
 - A candidate is dropped if its VPN is in the recent-page filter (the last 16
   pages entered, first in first out) or in the lookahead queue (8 entries), or if
-  the queue is full. When one slot is left, the candidate from ``ftq_va0`` takes
-  it. Every candidate that enters the queue also enters the filter.
+  the queue is full. The queue counts as full when it holds 8 entries at the
+  start of the cycle, even if its head leaves at that edge. When one slot is left,
+  the candidate from ``ftq_va0`` takes it. Every candidate that enters the queue
+  also enters the filter.
 - With ``lookahead_en`` = 0 every candidate is dropped. Entries already queued are
   still walked.
 
-A redirect sets the current epoch to ``redir_epoch``. Queue entries of any other
-epoch are removed in the next cycle, and lookahead walks of another epoch in
-flight become stale and install nothing from a line that arrives after the
-redirect has been taken (two cycles after its transfer). A walk that a demand has
-joined is not affected. The recent-page filter is kept. A redirect and a beat at
-the same edge are taken in that order, so the beat is compared with the new
-epoch. Redirects do not touch demand or delta walks.
+A redirect sets the current epoch to ``redir_epoch``, and the next address is
+always a candidate. A redirect to another epoch empties the lookahead queue in the
+cycle after its transfer, and lookahead walks of another epoch in flight become
+stale and install nothing from a line that arrives after the redirect has been
+taken (two cycles after its transfer). A walk that a demand has joined is not
+affected. The recent-page filter is kept. A redirect and a beat at the same edge
+are taken in that order, so the beat is compared with the new epoch. Redirects do
+not touch demand or delta walks.
 
 Lookahead walks use the context ASID and root at their dispatch. They hold, with
-delta walks, at most ``la_limit`` walkers, and a demand always goes first.
+delta walks, at most ``la_limit`` walkers (4 after reset), and a demand always
+goes first. With ``la_limit`` = 0 no lookahead or delta walk starts and the
+requests wait. The pool takes at most one lookahead request every two cycles.
+It drops one of another epoch, one whose page (in the context ASID) a walk in
+flight holds, and one whose region a delta walk in flight is reading.
 
 
 Region deltas
@@ -887,14 +910,22 @@ is nonzero, whose confidence is at least ``conf_thresh``, and where d+1 is at mo
 ``depth_limit``:
 
 1. The target is (region + sign-extended delta) mod 2^40.
-2. A target found in the visited-region filter (the last 16 {ASID, region},
-   first in first out) is skipped.
-3. Otherwise {ASID, target, d+1} enters the candidate FIFO (8 entries, dropped
-   when full) and the visited-region filter.
+2. A slot whose delta equals that of a lower slot that also qualifies is
+   skipped.
+3. A target found in the visited-region filter (the last 16 {ASID, region},
+   first in first out) is skipped. The slots of one event are compared with the
+   filter as it stood before the event.
+4. Otherwise {ASID, target, d+1} enters the visited-region filter and the
+   candidate FIFO (8 entries). A target that finds the FIFO full at the start of
+   its cycle is dropped, and it stays in the filter.
+
+With ``delta_en`` = 0 no target is made, and candidates already in the FIFO are
+still walked.
 
 A delta walk reads all four leaf lines of its region and gives up to four leaf
-events. The pool drops a delta walk whose region already has a walk in flight,
-and one whose ASID differs from the context ASID at dispatch.
+events. The pool takes at most one delta request every two cycles. It drops a
+delta walk whose ASID differs from the context ASID at dispatch, and one whose
+region a walk in flight of that ASID touches.
 
 Learning
 ~~~~~~~~
@@ -912,10 +943,11 @@ With ``learn_en`` = 1, on each leaf event of a demand walk:
    queued.
 4. The record becomes {this ASID, region, line address, payload as read}.
 
-The merge queue holds 4 merges. A merge that finds it full is dropped and
-counted. Merges leave in queue order. A leaf event counts as a demand event when
-its walk was a demand walk, or had been joined by a demand, when the line
-arrived.
+The merge queue holds 4 merges. A merge that finds 4 held at the start of its
+cycle is dropped and counted in COUNT7, even if the L2 takes a merge at that edge.
+An invalidation drops the queued merges without counting them. Merges leave in
+queue order. A leaf event counts as a demand event when its walk was a demand
+walk, or had been joined by a demand, when the line arrived.
 
 Merges to one line
 ~~~~~~~~~~~~~~~~~~
@@ -965,17 +997,18 @@ Where requests meet
      - A second invalidation waits for the sweep, and so do requests. Fills of
        the swept ASID written during the sweep may be lost.
    * - invalidation and merges
-     - The invalidation waits while a merge is offered, so the L2 performs that
-       merge first. Merges learned before it and not yet offered are dropped.
-       Every merge that the L2 accepts after an invalidation's transfer is for a
-       leaf line read after it.
+     - The invalidation does not wait for merges. It withdraws the merge on
+       offer within four cycles of its transfer, unless the L2 accepts it first,
+       and drops the queued ones. Every merge that the L2 accepts later than
+       four cycles after the invalidation's transfer is for a leaf line read
+       after it.
    * - invalidation and context at the same edge
      - Both apply, and restarted walks use the new context.
    * - context change and walks
      - See Context. Queued demands of another ASID are answered with retry, and
        queued lookahead or delta work of another ASID is dropped, at dispatch.
    * - redirect and queued lookahead work
-     - Entries of another epoch are removed.
+     - A redirect to another epoch empties the queue.
    * - redirect and lookahead walks in flight
      - Walks of another epoch install nothing after the redirect is taken, unless
        a demand has joined them.
@@ -1008,34 +1041,46 @@ Resets
    * - ``core_rst_n``
      - Everything in the core domain returns to reset: prefetch TLB, fill buffer,
        walk caches, walks, queues, filters, epoch, context, record, counters,
-       MBIST controller. Accepted ITLB requests get no response. The core keeps
-       the reset values of the configuration until the registers send it again,
-       a few cycles of both clocks after the core leaves reset.
+       MBIST controller. Accepted ITLB requests get no response, apart from
+       responses that transfer at the first two edges of the reset. The core
+       keeps the reset values of the configuration until the registers send it
+       again, a few cycles of both clocks after the core leaves reset.
      - The registers keep their values and send the configuration again. A
        snapshot in flight completes with the counters as they are after the
-       reset. The TAP is untouched. A start level left high starts no run until
-       it falls and rises again.
-     - Every core port is closed from the first ``core_clk`` edge after
-       ``core_rst_n`` falls until the L2 flush handshake ends. Offered
-       ``itlb_rsp``, ``l2_req`` and ``l2_mrg`` transfers are withdrawn.
+       reset. The TAP is untouched. A start level still high starts a new
+       MBIST run once the core leaves reset.
+     - Every ready and ``l2_req_valid`` fall at the first ``core_clk`` edge
+       after ``core_rst_n`` falls, and ``itlb_rsp_valid`` and ``l2_mrg_valid``
+       at the second edge, so a response or merge on offer can still transfer
+       at either edge. The ports stay closed until the L2 flush handshake
+       ends.
    * - ``fab_rst_n``
      - The registers return to their reset values, and COUNT0 to COUNT7 read 0
        until the next snapshot.
      - The configuration is sent again, so the core takes the reset values. The
        counters keep counting. Translation traffic is not interrupted.
-     - ``ahb_hreadyout`` is low until the reset ends. A master that drives
-       ``ahb_hready`` from it waits, and its address phase is taken at the first
-       edge after.
+     - ``ahb_hreadyout`` is low from the first ``fab_clk`` edge after
+       ``fab_rst_n`` falls to the third edge after it rises. A master that
+       drives ``ahb_hready`` from it waits, and its address phase is taken at
+       the next edge.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset, IR holds IDCODE and the start bit is 0.
-     - The core sees start fall. A run in progress completes and clears the
-       valid bits, without raising done.
+     - The core sees start fall. A run still closing the ports is abandoned,
+       and the ports open again with nothing cleared. A run already testing the
+       macros completes and clears the valid bits, and done is then high for a
+       single core cycle only.
      - ``tdo`` is low.
 
 A transfer at the first ``core_clk`` edge after ``core_rst_n`` falls still happens
 at the pins but is lost with the rest, and so are every request and walk from
-before. A port opens in the first cycle after its reset ends, and a transfer
-offered in that cycle is taken. In test mode the synchronizers are bypassed.
+before. ``ftq_ready`` and ``redir_ready`` rise in the first cycle after the core
+logic leaves reset, and the ITLB readies and ``l2_rsp_ready`` in the second. A
+transfer offered when its ready is high is taken.
+
+Holding ``ahb_hreadyout`` low in reset departs from the AHB-Lite convention of a
+high HREADYOUT in reset, because no port of the block may accept a transfer while
+the logic behind it is in reset. In test mode the core and fabric synchronizers
+are bypassed.
 
 
 MBIST
@@ -1043,10 +1088,13 @@ MBIST
 
 MBIST is started by setting the start bit in the TAP register MBIST_CTRL.
 
-1. The core closes the request ports, starts no new lookahead or delta walk, and
-   waits until no walk, ITLB response, L2 read or merge is outstanding.
-   ``itlb_rsp``, ``l2_rsp`` and ``l2_mrg`` keep working until then, so every
-   request accepted before the start gets its response.
+1. The core closes the request ports. ``itlb_rsp``, ``l2_req``, ``l2_rsp`` and
+   ``l2_mrg`` keep working, so the demand walks queued and in flight finish and
+   every request accepted before the start gets its response. No new lookahead
+   or delta walk starts, and leaf lines read meanwhile give no learning and no
+   delta targets. The test begins once no walk, ITLB response, L2 read or merge
+   has been outstanding for four cycles in a row. If start falls before then,
+   the run is abandoned and the ports open again.
 2. March C- runs on all 12 macros in parallel, about 2,600 core cycles (ten
    operations a word over 256 words).
 3. Every valid bit, queue, filter and the previous-region record is cleared. The
@@ -1055,22 +1103,24 @@ MBIST is started by setting the start bit in the TAP register MBIST_CTRL.
    bits are stable while done is high.
 
 A request offered in the first cycle after the ports open is taken. A new run
-needs start to fall and rise again.
+needs start to fall and rise again, or a core reset while it is high.
 
 
 Registers
 ---------
 
-The AHB-Lite slave runs on ``fab_clk``. Every transfer takes one wait state
-(``ahb_hreadyout`` low in the first cycle of its data phase), so that the response
-comes from registered inputs. It takes word accesses only. A transfer with
-``ahb_hsize`` other than 2 (32 bits), or with ``ahb_haddr[1:0]`` not 0, gets the
-wait state and then the two-cycle ERROR response. The registers fill a
-4 KB window at offsets ``ahb_haddr[11:0]``. Unmapped offsets in the window read 0
-and ignore writes. An access with ``ahb_haddr[31:12]`` not 0 is outside the window
-and gets ERROR, so the fabric presents the block's addresses relative to its
-base. IDLE and BUSY transfers get an OKAY without a wait state. Writes to read-only fields and
-reserved bits are ignored, and reserved bits read 0.
+The AHB-Lite slave runs on ``fab_clk``. Every NONSEQ or SEQ transfer takes one
+wait state (``ahb_hreadyout`` low in the first cycle of its data phase), so that
+the response comes from registered inputs. IDLE and BUSY transfers get a
+zero-wait OKAY. The slave takes word accesses only, and the registers fill a 4 KB
+window at offsets ``ahb_haddr[11:0]``. A transfer gets ERROR when ``ahb_hsize`` is
+not 2 (32 bits), when ``ahb_haddr[1:0]`` is not 0, or when ``ahb_haddr[31:12]`` is
+not 0, which lies outside the window, so the fabric presents the block's addresses
+relative to its base. An ERROR response is one OKAY wait cycle and then the two
+ERROR cycles (``ahb_hresp`` high, with ``ahb_hreadyout`` low and then high), and
+the access has no effect. Unmapped offsets in the window read 0 and ignore writes.
+Writes to read-only fields and reserved bits are ignored, and reserved bits read
+0.
 
 .. list-table::
    :header-rows: 1
@@ -1092,7 +1142,7 @@ reserved bits are ignored, and reserved bits read 0.
      - TUNE
      - RW
      - 1:0 ``conf_thresh`` (2), 5:4 ``depth_limit`` (3), 11:8 ``la_limit``
-       (``NUM_WALKERS`` - 2)
+       (4, ``NUM_WALKERS`` - 2)
    * - 0x00C
      - SNAP
      - RW
@@ -1129,7 +1179,8 @@ reserved bits are ignored, and reserved bits read 0.
    * - 0x02C
      - COUNT7
      - RO
-     - merges dropped because the merge queue was full
+     - merges dropped because the merge queue was full (not those that an
+       invalidation drops)
 
 - Configuration. A write to CTRL or TUNE sends the whole bundle to the core, and
   SNAP bit 1 is high until the core holds it. A write during a send is sent when
@@ -1169,8 +1220,8 @@ SAMPLE/PRELOAD and EXTEST are not provided.
    * - 0101
      - MBIST_STATUS
      - 13
-     - captured: bit 0 done, bit i+1 fail of macro i (i = 0 to 11). Update
-       does nothing.
+     - captured: bit 0 done, bit i+1 fail of macro i (i = 0 to 11). The fail
+       bits capture 0 until done is seen. Update does nothing.
    * - 1111
      - BYPASS
      - 1
@@ -1190,10 +1241,10 @@ SAMPLE/PRELOAD and EXTEST are not provided.
      - prefetch TLB way 0 tag, way 0 translation
    * - 2, 3
      - prefetch TLB way 1 tag, way 1 translation
-   * - 4 + 2w
+   * - 4 + w
      - PDE-level cache way w tag (w = 0 to 3)
-   * - 5 + 2w
+   * - 8 + w
      - PDE-level cache way w pointer
 
-Done is a core level and is synchronized into the TAP. Once a capture of
-MBIST_STATUS shows done, the fail bits in that capture are valid.
+Done is a core level and is synchronized into the TAP, so a capture of
+MBIST_STATUS that shows done also carries valid fail bits.

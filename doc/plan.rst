@@ -6,13 +6,13 @@ server core. It answers ITLB misses from its own prefetch TLB or by walking the
 page table through the core's L2. Ahead of fetch it walks the pages that the fetch
 target queue is about to enter, and it follows deltas between 128 KB regions that
 it keeps in spare bits of the leaf PTEs. The block is one flat ASAP7 macro,
-``zincite_itp``, with about 50,000 standard cells and 12 SRAM macros, and its core
-clock runs at 900 MHz.
+``zincite_itp``, with 12 SRAM macros and about 72,000 standard cells after the
+first synthesis (50,000 planned), and its core clock runs at 900 MHz.
 
 We keep the block flat. At this size a partition would cost port budgets, a split
-IR limit and flat timing across levels, and would not shorten the runs. Every
-figure here is a plan figure or an estimate until a run replaces it. What is seen
-at the ports and registers is specified in ``interface.rst``.
+IR limit and flat timing across levels, and would not shorten the runs. A figure
+here is a plan figure or an estimate unless it names the run that measured it.
+What is seen at the ports and registers is specified in ``interface.rst``.
 
 
 Units
@@ -21,9 +21,12 @@ Units
 Each unit is one module, one per file, with the prefix ``itp_``. SRAMs, clock
 gates, clock muxes, delay lines and synchronizers sit behind wrappers
 (``itp_sram_256x64``, ``itp_sram_128x64``, ``itp_clock_gate``, ``itp_sync`` and the
-cells inside ``itp_clock_reset``). The walker count ``NUM_WALKERS`` (8 planned, 6
-to 12 accepted) is the sizing parameter. It is set after the first synthesis to
-bring the cell count nearest 50,000, at about 1,000 cells a walker.
+cells inside ``itp_clock_reset``). The walker count ``NUM_WALKERS`` is the sizing
+parameter, and 6 to 12 walkers are accepted. The plan put it at 8 to reach 50,000
+cells. The first synthesis gave 71,977 cells at 6 walkers, 75,111 at 8 and 79,217
+at 12 (``runs/01_walker_count.rst``), so no count comes near 50,000, and
+``NUM_WALKERS`` is 6, the nearest value. A walker costs about 1,000 cells and 140
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -40,12 +43,13 @@ bring the cell count nearest 50,000, at about 1,000 cells a walker.
      - 9,000
    * - ``itp_ptlb``
      - west ITLB ports, lookup pipeline, four ``fakeram_256x64``, fill buffer
-       (16), valid bits, context register, invalidation and ASID sweep
+       (16), response queue (8), valid bits, context register, invalidation and
+       ASID sweep
      - G1
      - 8,500
    * - ``itp_walk_cache``
      - PML4E- and PDPTE-level caches (16 entries each, flops), PDE-level cache in
-       eight ``fakeram7_128x64``
+       eight ``fakeram7_128x64``, fill queue (2)
      - G2
      - 8,800
    * - ``itp_l2_port``
@@ -82,7 +86,11 @@ bring the cell count nearest 50,000, at about 1,000 cells a walker.
      - G3
      - 200
 
-The sum is about 46,500 cells at eight walkers, with about 12,000 flops.
+The plan figures sum to about 46,500 cells at eight walkers, with about 12,000
+flops. In the first synthesis every unit came out above its plan figure, and the
+six-walker netlist has 15,005 registers. The prefetch TLB and the walk caches are
+about 13,000 to 16,000 cells each, mostly the fill buffer, the two CAMs, the valid
+bits and their enable muxes (``runs/01_walker_count.rst``).
 
 
 Function
@@ -107,16 +115,56 @@ that cycle. In cycle t+1 its set indexes drive the four macro addresses and it i
 compared with the 16 fill-buffer entries on {ASID, VPN}. Cycle t+2 is the read
 cycle: macro data, tag and ASID compare for both ways, and way select, into a
 register. Cycle t+3 formats the response, and ``itlb_rsp_valid`` is high in cycle
-t+4. A hit thus answers in four cycles, and the pipeline takes one request a cycle. Responses from
-walks join the response queue, but a hit is never held back by a walk response,
-so the hit latency stays at four whenever ``itlb_rsp_ready`` has been high.
+t+4. A hit thus answers in four cycles, and the pipeline takes one request a
+cycle.
+
+Responses leave through a response register backed by an eight-entry queue. A hit
+always takes the register first, ahead of queued responses and of a walk response,
+so a hit is never held behind a walk response and answers in four cycles whenever
+``itlb_rsp_ready`` is high. A queued response leaves in the first cycle in which
+no hit is ready for the register. The register and the queue give nine slots,
+handed out by credit. Every request in stages 1 to 3 holds a slot until it misses,
+and a walk response takes only a slot that a miss left free. A walk response that
+has waited eight cycles holds the request port for one cycle, which frees a slot
+for it.
 
 The prefetch TLB has 512 entries in two skewed ways. Way 0 is indexed by VA[19:12]
 and holds 4 KB pages. Way 1 is indexed by VA[28:21] and holds 2 MB and 4 KB pages.
-Each way is a tag macro and a translation macro, so one lookup reads all four
-macros. Valid bits live in flops, so invalidate-all takes one cycle. A ``G = 1``
-entry matches any ASID, in the macros and in the fill buffer alike. A lookup that
-misses both ways and the fill buffer is sent to the walker pool as a demand.
+A 2 MB fill goes to way 1. A 4 KB fill goes to way 0 if its set there is free,
+else to way 1 if that set is free, and otherwise the two ways take turns, because
+the macros keep no age. Each way is a tag macro and a translation macro, so one
+lookup reads all four macros. Valid bits live in flops, so invalidate-all takes
+one cycle. A ``G = 1`` entry matches any ASID, in the macros and in the fill
+buffer alike. A lookup that misses both ways and the fill buffer is sent to the
+walker pool as a demand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - macro word
+     - bits
+     - field
+   * - tag
+     - 58
+     - page size (1 for 2 MB)
+   * - tag
+     - 57
+     - G
+   * - tag
+     - 56:45
+     - ASID
+   * - tag
+     - 44:0
+     - VPN
+   * - translation
+     - 47:40
+     - attributes
+   * - translation
+     - 39:0
+     - PPN
+
+The other bits of both words are written as 0 and never compared.
 
 Demand queue depth
 ~~~~~~~~~~~~~~~~~~
@@ -127,9 +175,9 @@ prefetch TLB admits a request only when it can keep a slot for every request tha
 may still send a demand. The loop is seven cycles long:
 
 - ``itlb_req_ready`` comes from a flop, so the decision to admit a request in
-  cycle t is made in cycle t-1, before the request of cycle t-1 is known.
-- A request of cycle t sends its demand by cycle t+4, at most three cycles after
-  its stage-1 compare in cycle t+1.
+  cycle t is made in cycle t-1, and it must also count the request of cycle t-1.
+- A request of cycle t sends its demand in cycle t+4, three cycles after its
+  stage-1 compare in cycle t+1.
 - ``dmd_free`` shows that demand from cycle t+6.
 
 The decision of cycle t-1 sees the demands of requests up to cycle t-7 only, so it
@@ -162,10 +210,11 @@ steady state while
 and the 16 entries carry a burst above that for 16 fills. For the sustained
 workload below (m = 1/16, p up to 1/8 from its lookahead stream, h near 0) the
 limit is about 0.82 requests a cycle.
+
 At one request every cycle fills are written only as fast as requests hit the fill
-buffer, and the rest are dropped and counted. A delta walk writes up to 32 fills
-in four bursts of eight, so its fills survive only where the request rate leaves
-macro cycles free.
+buffer, and the rest are dropped and counted (see the figures under Sustained
+workload). A delta walk writes up to 32 fills in four bursts of eight, so its
+fills survive only where the request rate leaves macro cycles free.
 
 Walkers and walk caches
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,23 +222,69 @@ Walkers and walk caches
 A walker takes a demand, lookahead or delta walk, looks up the walk caches, and
 then reads one PTE line per remaining level from the L2, with at most one read
 outstanding under its own ID. Demands go ahead of lookahead and delta walks at
-dispatch, at the walk-cache port and at the L2 read port. Lookahead and delta walks
-together hold at most ``cfg_la_limit`` walkers (reset ``NUM_WALKERS`` - 2), so a
-demand never waits behind a pool full of prefetches. A demand that matches a walk
-in flight on {ASID, VPN} joins it, and that walk is a demand walk from then on.
-A walker that completes keeps its result joinable for 6 cycles after its fill
-leaves the pool, which covers a demand that compared the fill buffer before the
-fill was written.
+dispatch, at the walk-cache port and at the L2 read port, and lookahead and delta
+requests take turns behind them. Lookahead and delta walks together hold at most
+``cfg_la_limit`` walkers (reset 4, ``NUM_WALKERS`` - 2), so a demand never waits
+behind a pool full of prefetches. With ``cfg_la_limit`` at 0 the requests wait in
+the pool and none starts.
+
+A demand that matches a walk in flight on {ASID, VPN} joins it, and that walk is a
+demand walk from then on. The demand is compared with every walker in the cycle
+after ``dmd_valid``, and if it joins none it enters the demand queue and is
+compared again at the head. A demand whose walker has a walk-cache answer or a
+line beat arriving in that cycle cannot join then, so it waits at the head rather
+than start a second walk of its page. A walker takes joins while it owes fewer
+than 14 responses. A walker that completes keeps its result joinable for 6 cycles
+(``LINGER``) after its fill leaves the pool, which covers a demand that compared
+the fill buffer before the fill was written. An invalidation ends that window at
+once, since the result is from before it.
+
+The pool takes each lookahead and delta request into a register of its own, and
+its ready flops take at most one request every two cycles. The pool drops a
+lookahead request of another epoch, one whose page (in the context ASID) a busy
+walker holds, and one whose region a delta walk is reading. It drops a delta
+request whose ASID differs from the context ASID and one whose region a busy
+walker of that ASID touches. A fault on a lookahead or delta walk ends it with
+nothing installed. The enables ``cfg_lookahead_en`` and ``cfg_delta_en`` act in
+the scanner and the delta engine only, so a request that already reached the pool
+is walked. ``ev_walk_demand`` counts new demand walks only, not joins, restarts or
+retries.
 
 The PML4E- and PDPTE-level caches are 16-entry CAMs in flops, tagged {ASID,
 VA[56:39]} and {ASID, VA[56:30]}. The PDE-level cache has 128 sets of 4 ways,
-indexed by VA[27:21]. Each way is a tag macro ({ASID, VA[56:28]}) and a pointer
-macro ({perm, PPN}), with valid bits and pseudo-LRU in flops, and its single port
-serves lookups first and fills second. Every cached pointer carries the
-permissions combined over the levels above it. A walk that misses every walk
-cache costs five L2 reads, and one that hits the PDE level costs one (EveryWalk's
-a Hit: Making PageWalks Single-Access Cache Hits, paper summary, on five-level
-tables and page walk caches).
+indexed by VA[27:21]. Each way is a tag macro and a pointer macro, with valid bits
+and tree pseudo-LRU in flops. Its single port serves lookups first, the ASID sweep
+second and fills last, and a PDE-level fill reads its set before it writes, so it
+lands on a matching way instead of making a second copy. Every cached pointer
+carries the permissions combined over the levels above it. A walk that misses
+every walk cache costs five L2 reads, and one that hits the PDE level costs one
+(EveryWalk's a Hit: Making Page Walks Single-Access Cache Hits, paper summary, on
+five-level tables and page walk caches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - macro word
+     - bits
+     - field
+   * - PDE-level tag
+     - 40:29
+     - ASID
+   * - PDE-level tag
+     - 28:0
+     - VA[56:28]
+   * - PDE-level pointer
+     - 42:40
+     - permissions {XD, US, RW}
+   * - PDE-level pointer
+     - 39:0
+     - PPN of the page table
+
+A lookup answers exactly three cycles after it is taken, with the next level to
+read (see Internal interfaces). Fills wait in a queue of two. The walk cache drops
+a fill that finds the queue full, a fill of the ASID being swept, and every fill
+that arrives with an invalidation or the MBIST clear, which also empty the queue.
 
 L2 port
 ~~~~~~~
@@ -198,7 +293,10 @@ The 512-bit line response is registered at the east edge in the cycle it arrives
 Next to that register the PTE that the reading walker asked for is selected (64
 of 512 bits) and the 56-bit payload is extracted, and only those bits and the
 walker ID travel inward. A delta walk's leaf line is delivered as eight PTEs in
-eight cycles, and ``l2_rsp_ready`` stays low meanwhile.
+eight cycles, and ``l2_rsp_ready`` stays low for the seven cycles after that
+line is taken. The walker of a new line is known only a cycle after it is taken,
+so while any delta walk's leaf read is outstanding ``l2_rsp_ready`` also falls
+for one cycle after every line.
 
 Lookahead scanner
 ~~~~~~~~~~~~~~~~~
@@ -206,10 +304,12 @@ Lookahead scanner
 The scanner takes two VAs and an epoch a cycle and never stalls the FTQ. A VA is a
 candidate when its page differs from the page of the address before it. A
 candidate is dropped if it hits the recent-page filter (16 VPNs), the lookahead
-queue (8 entries) or a walk in flight, and a full queue drops it too. A redirect
-sets a new epoch. Queued work of another epoch is removed, and lookahead walks of
-another epoch in flight become stale. Delta walks follow demand history, not the
-fetch path, so a redirect leaves them alone.
+queue (8 entries) or a walk in flight, and a full queue drops it too. The epoch
+is 0 after reset, and a redirect sets a new one. A beat that arrives in the same
+cycle as a redirect is judged against the new epoch. Queued work of another epoch
+is removed, and lookahead walks of another epoch in flight become stale. Delta
+walks follow demand history, not the fetch path, so a redirect leaves them alone.
+An invalidation clears the recent-page filter.
 
 Region-delta engine
 ~~~~~~~~~~~~~~~~~~~
@@ -238,6 +338,16 @@ region deltas with 9.1% of the 11.1% gain.
   new slot starts at confidence 1, so with the reset threshold of 2 a delta is
   followed only once it has been seen twice.
 
+The three slots of one leaf line look up the visited-region filter together, as it
+stood before that line. Every new target enters the filter, also one that the full
+candidate FIFO then drops, so a dropped target is not offered again until it
+leaves the filter. An invalidation leaves the filter and the candidate FIFO alone,
+since a delta walk that starts after it reads the tables afresh. It clears the
+previous-region record and the learning pipeline, drops the queued merges and
+withdraws the merge on offer at ``l2_mrg`` (see Hazard rules). The merge queue
+holds four. A merge that finds four held is dropped and counted in COUNT7, and the
+merges an invalidation drops are not counted.
+
 Registers, MBIST and TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -246,13 +356,17 @@ one bundle and counter snapshots cross back, each through a four-phase handshake
 whose data is held until acknowledged. After a reset of either domain the whole
 bundle is sent again, so the core's copy always ends equal to what the registers
 read back. MBIST runs March C- on all 12 macros in parallel at the core clock,
-through muxes inside the wrappers, started and read through TAP data registers. A
-start closes the request ports and waits until no walk, ITLB response, L2 read or
-merge is outstanding before the muxes switch, and at the end every valid bit,
-queue and filter is cleared. The 128x64 wrappers ignore MBIST accesses with
-address bit 7 set, so one 256-word pass serves both macro sizes. The TAP has
-BYPASS, IDCODE and the two MBIST registers, and no boundary register because the
-block has no pads.
+through muxes inside the wrappers, started and read through TAP data registers.
+
+A start closes the request ports. The L2 port stays open, so the demand walks in
+the queue and in flight finish and answer, but no new lookahead or delta walk
+starts (``la_ready`` and ``dw_ready`` are low, and held requests are dropped), and
+leaf lines read meanwhile give no learning and no targets. The muxes switch once
+``ptlb_quiet``, ``pool_quiet``, ``l2_quiet`` and ``delta_quiet`` have all been
+high together for four cycles in a row. At the end every valid bit, queue and
+filter is cleared. The 128x64 wrappers ignore MBIST accesses with address bit 7
+set, so one 256-word pass serves both macro sizes. The TAP has BYPASS, IDCODE and
+the two MBIST registers, and no boundary register because the block has no pads.
 
 
 Clocks, resets and modes
@@ -270,7 +384,7 @@ Clocks, resets and modes
      - everything but the two below
    * - ``fab_clk``
      - 2.0 ns (500 MHz)
-     - AHB-Lite slave and its registers (``core_clk`` in test mode)
+     - AHB-Lite slave and its registers (``clk_g[3]`` in test mode)
    * - ``tck``
      - 40 ns (25 MHz)
      - TAP controller and its registers
@@ -296,31 +410,35 @@ period and hold uncertainty 8 ps, with 5% OCV early and late at every corner.
      - 1
      - 1
      - 4.0 ns on ``core_clk``
-     - four stagger groups, 250 ps steps at SS
+     - four stagger groups, steps of about 252 ps at SS
    * - ``capture``
      - 1
      - 0
      - 1.111 ns
-     - unstaggered, fabric flops on the core clock
+     - unstaggered, fabric flops on ``clk_g[3]``
    * - ``mbist``
      - 0
      - 0
      - 1.111 ns
      - wrapper muxes select the controller
 
-In test mode a clock mux puts the fabric flops on the undelayed core clock, so the
-fabric logic must also close at 1.111 ns in capture. ``scan_en`` changes only
-while the clock is stopped low.
+In test mode a clock mux puts the fabric flops on ``clk_g[3]``, the clock of
+stagger group G3. That is the undelayed core clock in capture, so the fabric
+logic must also close at 1.111 ns there, and the G3 tap in shift. ``scan_en``
+changes only while the clock is stopped low.
 
 Each domain has an active-low reset (``core_rst_n``, ``fab_rst_n``, ``trst_n``),
 asserted asynchronously and released through a two-stage synchronizer in its own
-domain. ``test_mode`` bypasses the synchronizers. Behind them every flop resets
-synchronously, because the kit's scan flops have no reset pin, so the synchronized
-reset also enables every clock gate of its domain. While a domain is in reset its
-ports accept no transfer. After a core reset, ``itp_clock_reset`` holds the core
-logic in reset until the L2 flush handshake has ended, so no response to a read
-from before the reset can arrive afterwards. What a reset of each domain alone
-does is tabulated in ``interface.rst``.
+domain. ``test_mode`` bypasses the core and fabric synchronizers. Behind them
+every scanned flop resets synchronously, because the kit's scan flops have no
+reset pin, so the synchronized reset also enables every clock gate of its domain.
+The TAP is not scanned and resets asynchronously. While a domain is in reset its
+ports accept no transfer. In the core domain the reset itself forces the ready
+outputs low, so they fall at the first ``core_clk`` edge after ``core_rst_n``
+falls. After a core reset, ``itp_clock_reset`` holds the core logic in reset until
+the L2 flush handshake has ended, so no response to a read from before the reset
+can arrive afterwards. What a reset of each domain alone does is tabulated in
+``interface.rst``.
 
 Each unit puts a clock gate at the root of its own clock, enabled while the unit
 is busy or in reset, with ``scan_en`` as its test enable. Data-holding flops
@@ -335,24 +453,24 @@ Floorplan
 Die outline
 ~~~~~~~~~~~
 
-The outline is a 1.5:1 upright rectangle at 53% starting utilization. We size it
-for the 50,000 cells that the walker count aims at, with the flop share of the
-unit table (26%).
+The outline is a 1.5:1 upright rectangle at 53% starting utilization, and the
+floorplan step computes it from the synthesized netlist. It counts every flop at
+the area of the scan flop that replaces it and every macro at its LEF size,
+divides the sum by 0.53, and rounds the core width up to whole sites and the
+height to whole rows. The core sits 2.16 um (eight rows) inside the die on every
+side for the boundary taps and pin access. The first placement (``runs/table.rst``,
+run 2) was made from the 8-walker netlist and counted these areas.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16
+   :widths: 60 16 16
 
    * - item
      - count
      - area (um2)
-   * - scan flops (``SDFHx1``, 0.3645 um2)
-     - 12,900
-     - 4,700
-   * - other cells (0.079 um2 on average, between ``NAND2xp5`` at 0.058 and
-       ``XNOR2xp5`` at 0.131)
-     - 37,100
-     - 2,930
+   * - standard cells, scan flops in place
+     -
+     - 11,618.8
    * - ``fakeram_256x64`` (16.72 x 42.0 um)
      - 4
      - 2,809
@@ -361,18 +479,18 @@ unit table (26%).
      - 2,889
    * - total
      -
-     - 13,330
+     - 17,317.0
 
-At 53% the core needs 25,150 um2. The core sits 1.08 um (four rows) inside the die
-on every side for the boundary taps and pin access. Solving (w - 2.16)(1.5w -
-2.16) = 25,150 and rounding to whole rows and sites gives:
+At 53% the core needs 32,674 um2, and the first placement's outline is:
 
-- die 131.22 x 196.83 um (2,430 sites by 729 rows), 25,828 um2
-- core 129.06 x 194.67 um, 25,124 um2, 53.1% utilization
+- die 151.956 x 225.990 um, 34,341 um2
+- core 147.636 x 221.670 um (2,734 sites by 821 rows), 32,727 um2, 52.9%
+  utilization
 
-These are plan figures. The floorplan computes the outline from the synthesized
-area by the same rule, and the outline is fixed at RTL freeze. Signal routing uses
-M1 to M7, and M8 and M9 carry power only.
+The outline will move with the 6-walker netlist, whose synthesized area is
+294.6 um2 smaller (``runs/01_walker_count.rst``), and it is fixed at RTL freeze.
+The plan had sized it for 50,000 cells at 131.22 x 196.83 um. Signal routing uses
+M2 to M7, and M8 and M9 carry power only.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -390,8 +508,9 @@ Macro placement
   strip where the payload appears.
 - The scanner sits in the north-west near the FTQ pins. Registers, MBIST, TAP and
   clock and reset logic sit along the south edge near their pins.
-- Macros are placed by script from their pin sides, keep R0 or MY, and keep halos
-  and channels of at least 14 um so that the rows beside them get taps.
+- Macros are placed by script from their pin sides, keep R0 or MY, and keep a
+  1.08 um halo and channels of at least 14 um so that the rows beside them get
+  taps.
 
 The SRAM clock pins hang on the register tree. Their arrival is set early by about
 their 50 ps input hold plus derate, so the address and data inputs of all 12
@@ -403,7 +522,8 @@ Pins per edge
 The counts come from the port list of ``rtl/zincite_itp.sv``. West and east pins
 use the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um), south pins the
 vertical layers M5 (0.048 um) and M7 (0.064 um). We place pins on every other
-track so that each keeps a free neighbour for access.
+track so that each keeps a free neighbour for access. The edge lengths are those
+of the first placement's die.
 
 .. list-table::
    :header-rows: 1
@@ -416,35 +536,36 @@ track so that each keeps a free neighbour for access.
      - pins
      - share
    * - west
-     - 196.8
-     - 4,100 + 3,075
-     - 3,588
+     - 226.0
+     - 4,708 + 3,531
+     - 4,119
      - 387
-     - 10.8%
+     - 9.4%
    * - east
-     - 196.8
-     - 4,100 + 3,075
-     - 3,588
+     - 226.0
+     - 4,708 + 3,531
+     - 4,119
      - 676
-     - 18.8%
+     - 16.4%
    * - south
-     - 131.2
-     - 2,733 + 2,050
-     - 2,392
+     - 152.0
+     - 3,165 + 2,374
+     - 2,769
      - 149
-     - 6.2%
+     - 5.4%
    * - north
-     - 131.2
+     - 152.0
      -
      -
      - 0
      -
 
-The west edge carries the FTQ and redirect ports (103 pins) and the ITLB ports
-(284). The east edge carries the L2 ports, 518 of them on the line response. At 18
-pins a micron the east pins need 37 um, and we spread them over the middle 120 um
-of the edge (31% of its usable tracks), in bit order, so that the line register
-forms one column. The south edge carries AHB (106), scan and test (34), TAP (5)
+The west edge carries the ITLB ports (284 pins) beside the prefetch-TLB canyon,
+from the south end of the core to 14 um above the canyon, and the FTQ and redirect
+ports (103) north of them towards the scanner. The east edge carries the L2 ports,
+518 of them on the line response. At 18 pins a micron the east pins need 37 um,
+and we spread them over the whole edge, so that the line register forms one long
+column beside it. The south edge carries AHB (106), scan and test (34), TAP (5)
 and the clock and reset pins (4).
 
 
@@ -452,43 +573,53 @@ Scan and the stagger
 --------------------
 
 Every flop except the TAP's is a scan flop (``SDFHx1`` family), in 16 chains whose
-lengths lie within 2% of each other, about 800 flops each. The flops fall into
-four stagger groups by unit instance (see the unit table). The fabric flops take
-the undelayed core clock in test mode and shift with G0. In shift (``test_mode``
+lengths lie within 2% of each other, about 940 flops each for the 15,005 registers
+of the 6-walker netlist (``runs/01_walker_count.rst``). The flops fall into four
+stagger groups by unit instance (see the unit table). The fabric flops take
+``clk_g[3]`` in test mode, so they shift with G3. In shift (``test_mode``
 and ``scan_en`` high) each group's clock mux selects a tap of a delay line, and in
 capture, MBIST and functional mode every group takes the undelayed clock. The
 group muxes are identical cells, so their delay is common to all four groups.
 
 Each step of the delay line is three ``HB4xp67_ASAP7_75t_L`` and one
-``HB3xp67_ASAP7_75t_L``. The delays below are for a rising edge, from the kit's
-LVT Liberty at the three corners, with 0.3 fF of wire on each hop and 0.6 fF of
-mux input at each tap. They are plan figures, and the measured steps replace them after the clock
-tree is built.
+``HB3xp67_ASAP7_75t_L``. The delays below were measured from the kit's LVT
+Liberty at the three corners with 0.3 fF of wire on each net. They are estimates
+until the shift-mode clock arrival of the layout confirms them, and the layout
+must keep the delay cells and their nets as instantiated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 30 22 16 16 16
 
-   * - corner
+   * - corner and edge
      - step (ps)
      - G1 (ps)
      - G2 (ps)
      - G3 (ps)
-   * - SS, 0.63 V, 100 C
-     - 249 to 257
-     - 249
-     - 506
-     - 756
-   * - TT, 0.70 V, 25 C
-     - 175 to 179
-     - 175
-     - 354
-     - 528
-   * - FF, 0.77 V, 0 C
-     - 133 to 137
-     - 134
-     - 271
-     - 404
+   * - SS, 0.63 V, 100 C, rising
+     - 252.5, 255.5, 247.0
+     - 252.5
+     - 508.0
+     - 755.0
+   * - SS, falling
+     -
+     - 311.5
+     - 622.4
+     - 924.6
+   * - TT, 0.70 V, 25 C, rising
+     - about 177
+     - about 177
+     - about 354
+     - about 531
+   * - FF, 0.77 V, 0 C, rising
+     - about 136
+     - about 136
+     - about 272
+     - about 408
+
+Falling edges pass the delay cells more slowly, so in shift each delayed group
+clock stays high up to 170 ps longer (G3 at SS) than the 2 ns of the undelayed
+clock, which the 4 ns shift cycle easily absorbs.
 
 Each chain runs from later groups to earlier ones (G3 first, G0 last). At each
 crossing the launching flop then clocks at least one step after the capturing
@@ -500,14 +631,14 @@ shift-mode exception on them carries that reason, with the netlist shift
 simulation as its proof.
 
 Scan ports. The tester drives ``scan_in`` from the undelayed core clock, while
-every chain starts in G3, up to 756 ps (SS) or 404 ps (FF) later. So each chain
-starts with a lockup latch (``DLLx1_ASAP7_75t_L``, transparent while the undelayed
-``core_clk`` is low) between ``scan_in`` and the first G3 flop. A new bit passes
-the latch only at the falling edge, 2 ns after it was launched, long after G3 has
-captured the old one. The latches are inserted with the chains by the layout
-flow, not in RTL. The shift SDC constrains ``scan_in`` and ``scan_out`` against
-the undelayed ``core_clk``, because the latches and the G0 flops that end every
-chain both run on it. Every other port is constrained in shift against the
+every chain starts in G3, up to 755 ps (SS) or about 408 ps (FF) later. So each
+chain starts with a lockup latch (``DLLx1_ASAP7_75t_L``, transparent while the
+undelayed ``core_clk`` is low) between ``scan_in`` and the first G3 flop. A new
+bit passes the latch only at the falling edge, 2 ns after it was launched, long
+after G3 has captured the old one. The latches are inserted with the chains by the
+layout flow, not in RTL. The shift SDC constrains ``scan_in`` and ``scan_out``
+against the undelayed ``core_clk``, because the latches and the G0 flops that end
+every chain both run on it. Every other port is constrained in shift against the
 generated clock of its register's group (``core_clk_g0`` to ``core_clk_g3``, one
 on each mux output), so that each group's port registers are judged against their
 own mean arrival. Those ports carry no data in shift, because the scan flops
@@ -619,8 +750,9 @@ Power grid and IR
 
 M1 rails with M2 followpins carry the cells. Straps on M5, M6 and M7 connect them
 and the macros' M4 supply pins, and M8 and M9 carry power from bumps at a 50 um
-pitch, alternating VDD and VSS as a checkerboard over the block. About 12 bumps
-fall on the die, 6 of each rail. Sign-off feeds each rail at its bumps only.
+pitch, alternating VDD and VSS as a checkerboard over the block. On the first
+placement's die 15 bumps fall, 8 of VDD and 7 of VSS (``runs/table.rst``, run 2).
+Sign-off feeds each rail at its bumps only.
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +783,8 @@ IR analysis counts exactly 3.0 mW per 256x64 macro and 2.0 mW per 128x64 at full
 load, and 0.3 mW each in shift. The fakeram Liberty carries its own clock energy
 (1.345 pJ an edge, about 2.5 mW at 900 MHz) and leakage, which sign-off would add
 on top, so sign-off reads a build-time copy of each macro Liberty without its
-power tables. At 1.25 times full load the block draws 2.1 W/mm2 over the die, and
+power tables. At 1.25 times full load the block draws about 1.6 W/mm2 over the
+first placement's die, and
 the PDE canyon, with 16 mW of macros in about 4,400 um2, draws about 4.9 W/mm2.
 
 The limit is 3% per rail at 1.25 times the testbench's full-load power. Static
@@ -685,8 +818,9 @@ as follows.
      - 16.8
      -
 
-The rail share is checked by hand. Standard cells draw about 1.2 uA/um2 on
-average over 18,000 um2 of rows, and each rail serves one row height (0.27 um),
+The rail share is checked by hand on the plan outline, whose rows are denser than
+those of the first placement. Standard cells draw about 1.2 uA/um2 on average over
+18,000 um2 of rows, and each rail serves one row height (0.27 um),
 so a rail carries 0.32 uA per micron, or about 1 uA/um at three times the average
 density. M1 and M2 in parallel have 27.9 ohm/um (kit RC table: 70.4 and 46.2
 ohm/um). Between M5 straps 12 um apart the rail drops i r s2 / 8 = 0.5 mV, and the
@@ -694,7 +828,7 @@ V2 to V4 stack at each strap (46 ohm, 12 uA) another 0.5 mV. So M5 straps at 12
 um or closer over logic keep the rails within their 3.4 mV with room for local
 hot spots. The macro columns draw most, so the straps are denser over them and
 the bump grid is aligned to put a bump of each rail near each canyon. A VDD bump
-then feeds about 10 mA on average and up to about twice that at the PDE canyon.
+then feeds about 8 mA on average and up to about twice that at the PDE canyon.
 
 
 Hazard rules
@@ -704,11 +838,13 @@ These rules close hazards of the first plan. Each also stands in
 ``interface.rst`` as seen at the ports.
 
 - Payload merge after invalidation. An invalidation clears the delta engine's
-  previous-region record, its learning pipeline and every merge not yet offered,
-  and leaf lines read before it give no learning. ``itlb_inv_ready`` is low while
-  a merge is offered on ``l2_mrg``, so the L2 has performed that merge before the
-  invalidation is taken. No write to a line learned before an invalidation can
-  follow it, even when the OS frees the page-table page at once.
+  previous-region record and its learning pipeline, drops the queued merges and
+  withdraws the merge on offer at ``l2_mrg``, whose line may no longer be a page
+  table. ``l2_mrg_valid`` then falls without a transfer, the one exception to the
+  rule that an offered valid holds. Leaf lines read before the invalidation give
+  no learning. A merge that the L2 accepted before the withdrawal stands, and no
+  merge learned before the invalidation reaches the L2 later than four cycles
+  after the invalidation's transfer. ``itlb_inv_ready`` does not wait for merges.
 - Demand across a context switch. The ASID and root are captured at every
   dispatch and every restart. A demand whose ASID differs from the context ASID
   then is answered with retry, and lookahead or delta work of another ASID is
@@ -741,14 +877,45 @@ background. The L2 model answers every read 20 cycles after it transfers, and
 the clocks running follows, for the idle power figure.
 
 We use 20 cycles for the L2. It is longer than any loop inside the block, so
-responses return out of order and joins and lingering walks are exercised. A
-demand walk that finds its PDE in the walk cache then holds a walker for about 30
-cycles (4 for the walk-cache lookup, 2 to the pin, 20 in the L2 and about 4 back
-to the ITLB port), so eight walkers serve up to 0.27 misses a cycle, four times the
-workload's share. The run prints ``FIGURE requests_per_cycle`` (at least 1.0) and
-``FIGURE hit_latency_max`` (at most 4), the walks outstanding at most, and the
-fills written and dropped. At 1.0 requests a cycle some fills are dropped (see
-Fill buffer), which costs later hits and no throughput.
+responses return out of order and joins and lingering walks are exercised. By the
+cycle counts of the RTL, a demand walk that finds its PDE in the walk cache holds
+a walker for about 40 cycles (5 to the walk-cache answer, 3 to the pin, 20 in the
+L2, 4 to the result and 8 while the result lingers), so six walkers serve about
+0.15 misses a cycle, more than twice the workload's share of one in 16. This is an
+estimate.
+
+The run checks that no hit takes more than 4 cycles and prints its figures. At six
+walkers it gave the following (testbench run ``+test=workload``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - note
+   * - ``requests_per_cycle``
+     - 1.000
+     - the run notes that the exact rate is just under 1.0
+   * - ``hit_latency_max``
+     - 4
+     - cycles
+   * - ``walks_outstanding_max``
+     - 6
+     - L2 reads at most
+   * - ``walks_demand``, ``walks_lookahead``, ``walks_delta``
+     - 4, 198, 0
+     -
+   * - ``fills_written``, ``fills_dropped``
+     - 26, 176
+     - see Fill buffer
+   * - ``merges_sent``
+     - 4
+     -
+
+At one request a cycle most fills are dropped, which costs later hits and no
+throughput. Only four demand walks started in the window, so the run shows the
+hit path and the lookahead stream far more than misses.
 
 
 Internal interfaces
@@ -761,7 +928,8 @@ taken in the cycle they are offered.
 
 Group clocks are ``clk_g[0]`` (walker pool), ``clk_g[1]`` (prefetch TLB),
 ``clk_g[2]`` (walk cache and L2 port) and ``clk_g[3]`` (scanner, delta engine,
-core-side registers, MBIST, reset and flush logic).
+core-side registers, MBIST, reset and flush logic, and in test mode the fabric
+registers).
 
 Prefetch TLB to the other units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -780,13 +948,13 @@ Prefetch TLB to the other units
        The prefetch TLB turns kind 3 into ALL, and VA into ALL while its 1 GB flag
        is set.
    * - ``dmd_valid``, ``dmd_asid[11:0]``, ``dmd_vpn[44:0]``
-     - a lookup that missed both ways and the fill buffer, sent at most 3 cycles
-       after its stage-1 compare. No ready.
+     - a lookup that missed both ways and the fill buffer, sent 3 cycles after
+       its stage-1 compare. No ready.
    * - ``dmd_free[3:0]`` (from the pool)
      - free demand-queue slots, a flop. A demand sent in cycle c shows from c+2.
        The prefetch TLB holds ``itlb_req_ready`` low unless ``dmd_free`` less the
-       demands sent in the last 2 cycles less the requests in its pipeline that
-       can still miss is at least 1.
+       demands sent in the last 2 cycles, the requests in its pipeline that can
+       still miss and a request taken in the same cycle is at least 1.
    * - ``wc_sweep_busy`` (from the walk cache)
      - PDE-level ASID sweep running
 
@@ -801,15 +969,13 @@ Walker pool to the prefetch TLB
      - meaning
    * - ``wrsp_valid``, ``wrsp_ready``, ``wrsp_vpn``, ``wrsp_asid``, ``wrsp_ppn``,
        ``wrsp_attr[7:0]``, ``wrsp_size``, ``wrsp_fault``, ``wrsp_retry``
-     - walk answers for the ITLB, merged into the response queue behind any hit
+     - walk answers for the ITLB. ``wrsp_ready`` is a flop, high while a
+       response slot is free beyond those held for the lookup pipeline.
    * - ``fill_valid``, ``fill_asid``, ``fill_vpn``, ``fill_ppn``, ``fill_attr``,
        ``fill_size``, ``fill_huge1g``, ``fill_demand``
      - install into the fill buffer, one a cycle, no ready. A fill written in
        cycle c is seen by stage-1 compares from c+1. ``fill_huge1g`` sets the 1 GB
        flag.
-
-A completing walker stays joinable for 6 cycles after its fill leaves the pool.
-An invalidation ends every such window, since the result is from before it.
 
 Walker pool and walk cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -822,22 +988,26 @@ Walker pool and walk cache
      - meaning
    * - ``wc_req_valid``, ``wc_req_ready``, ``wc_req_id[3:0]``, ``wc_req_asid``,
        ``wc_req_vpn``
-     - lookup for one walker
+     - lookup for one walker. ``wc_req_ready`` falls for one cycle after each
+       lookup that took a cycle the ASID sweep wanted.
    * - ``wc_rsp_valid``, ``wc_rsp_id``, ``wc_rsp_level[2:0]``,
        ``wc_rsp_ptr[39:0]``, ``wc_rsp_perm[2:0]``
-     - next level to read (5 start at the root, 4, 3 or 2), the PPN of that
-       table, and {XD, US, RW} combined over the levels above. In request order,
-       fixed latency of at most 4 cycles, no ready.
+     - the next level to read, 5 (start at the root), 3 (PML4E-level hit), 2
+       (PDPTE-level hit) or 1 (PDE-level hit), with the PPN of that table and
+       {XD, US, RW} combined over the levels above. In request order, exactly
+       3 cycles after the lookup is taken, no ready.
    * - ``wc_fill_valid``, ``wc_fill_level[2:0]``, ``wc_fill_asid``,
        ``wc_fill_vpn``, ``wc_fill_ptr``, ``wc_fill_perm``
      - level 4 (PML4E, pointer to the PDPT), 3 (PDPTE, pointer to the PD) or 2
        (PDE, pointer to the PT), permissions combined through that level. No
-       ready, and the walk cache may drop a fill.
+       ready. The walk cache queues two and drops a fill as described under
+       Walkers and walk caches.
 
-Invalidation in the walk cache: VA and ALL flush both CAMs and clear every
-PDE-level valid bit. ASID clears that ASID's CAM entries and sweeps the 128
-PDE-level sets. During the sweep a hit on the swept ASID counts as a miss and
-fills of that ASID are not written.
+In the walk cache an invalidation of kind VA or ALL flushes both CAMs and clears
+every PDE-level valid bit, so there an invalidation by VA acts as invalidate-all.
+ASID clears that ASID's CAM entries and sweeps the 128 PDE-level sets. During the
+sweep a hit on the swept ASID counts as a miss and fills of that ASID are not
+written.
 
 Walker pool and L2 port
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -868,34 +1038,35 @@ Walker pool, scanner and delta engine
    * - signals
      - meaning
    * - ``la_valid``, ``la_ready``, ``la_vpn``, ``la_epoch[3:0]``
-     - lookahead walk request
+     - lookahead walk request. ``la_ready`` is a flop and takes at most one
+       request every two cycles.
    * - ``epoch_cur[3:0]``
-     - scanner's epoch. A lookahead walk of another epoch is stale, dropped at
-       dispatch or when its read returns, unless a demand has joined it.
+     - scanner's epoch, 0 after reset. A lookahead walk of another epoch is
+       stale, dropped at dispatch or when its read returns, unless a demand has
+       joined it.
    * - ``dw_valid``, ``dw_ready``, ``dw_asid``, ``dw_region[39:0]``,
        ``dw_depth[1:0]``
-     - delta walk request
+     - delta walk request. ``dw_ready`` is a flop and takes at most one request
+       every two cycles.
    * - ``leaf_valid``, ``leaf_kind[1:0]``, ``leaf_depth``, ``leaf_asid``,
        ``leaf_vpn``, ``leaf_addr[45:0]``, ``leaf_payload[55:0]``
      - one event per 4 KB leaf line read by a demand walk (the walk's VPN) or a
        delta walk (the line's first VPN, four per walk). None for stale walks,
        2 MB or 1 GB leaves, faults or lookahead walks.
 
-The pool drops a lookahead or delta request that matches a walk in flight
-({ASID, VPN}, or the region for delta).
+The pool drops lookahead and delta requests by the rules under Walkers and walk
+caches, and all of them while MBIST closes.
 
 Merges and invalidation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The merge rule of the hazard list needs one more signal, ``mrg_busy``, from the
-delta engine to the prefetch TLB. The engine raises it three cycles before it
-offers a merge on ``l2_mrg`` and holds it until the L2 accepts the merge, and the
-prefetch TLB holds ``itlb_inv_ready`` low while it is high. An invalidation taken
-just before ``itlb_inv_ready`` fell then reaches the engine as ``inv_valid``
-before the offer, and cancels it with the rest of the queue. The engine lowers
-``mrg_busy`` for at least one cycle between merges, so a waiting invalidation is
-not held off by a stream of merges, and it ignores a leaf event in the cycle of
-``inv_valid``.
+The merge rule of the hazard list needs no signal beyond ``inv_valid``, which is
+high in the cycle after the ``itlb_inv`` transfer. In that cycle the delta engine
+empties its merge queue, the offered merge included, and its learning register,
+and it neither queues a merge nor learns from a leaf event. ``l2_mrg_valid``
+therefore falls at the next edge, well within the four cycles that
+``interface.rst`` allows, unless the L2 takes the merge first. The prefetch TLB
+keeps ``itlb_inv_ready`` independent of merges.
 
 Configuration, events and MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -916,13 +1087,20 @@ Configuration, events and MBIST
    * - ``mbist_bus``
      - controller to every wrapper (``itp_pkg::mbist_bus_t``)
    * - ``mbist_close``, ``mbist_clear``
-     - close the ports and start no lookahead or delta walk, and a one-cycle
-       pulse at the end that clears every valid bit, queue and filter
-   * - ``ptlb_quiet``, ``pool_quiet``, ``l2_quiet``, ``delta_quiet``
-     - pipeline and response queue empty, no walk or queued demand or pending
-       response, no read outstanding, merge queue and port empty
+     - close the request ports and start no lookahead or delta walk, and a
+       one-cycle pulse at the end that clears every valid bit, queue and filter
+   * - ``ptlb_quiet``
+     - lookup pipeline, demand output and response queue empty, no
+       invalidation running
+   * - ``pool_quiet``
+     - no walk, queued or arriving demand, held request or pending response
+   * - ``l2_quiet``
+     - no read outstanding and the line register empty
+   * - ``delta_quiet``
+     - no merge offered or being learned
    * - ``mbist_fail``
-     - sticky per macro, 4 from the prefetch TLB and 8 from the walk cache
+     - sticky per macro, bits 0 to 3 from the prefetch TLB and 4 to 11 from the
+       walk cache, in the order of the MBIST_STATUS table in ``interface.rst``
    * - ``mbist_start``, ``mbist_done``, ``mbist_fail_all[11:0]``
      - TAP level (``tck``), core level held until start falls, and core flops
        stable while done is high
@@ -974,14 +1152,18 @@ document and ``interface.rst``. Its runs are selected with ``+test=<name>``.
      - every AHB register and error response, counters and snapshots, TAP
        instructions, MBIST through the TAP with every walker busy and a response
        held back
-   * - ``stress``
+   * - ``stress`` (seeds 1 and 2)
      - random latencies, back-pressure on every output, two address spaces,
        context switches, redirects, invalidations and remaps
    * - ``workload``
      - the sustained workload above
 
-Our own scripts cover a scan shift simulation through every chain on the
-scan-inserted netlist (with ``scan_in`` driven from the undelayed clock edge), a
-short four-state simulation on RTL and netlist in which no control output is
-unknown after reset, the stagger steps at SS, TT and FF, the SLVT share, idle
-against full-load power, chain lengths and static IR in shift.
+Every testbench run also runs on RTL in the simulator's four-state mode (make
+sim-four-state), where a control output that stays unknown after reset fails the
+bench's own checks. ``scripts/vt_share.py`` checks the SLVT share of a netlist,
+and the layout check (make check-layout) checks the chain lengths once the chains
+are stitched. Still to come are the four-state runs on the netlist, a scan shift
+simulation through every chain of the scan-inserted netlist (with ``scan_in``
+driven from the undelayed clock edge), the shift-mode clock arrival that confirms
+the stagger steps at SS, TT and FF, idle against full-load power and static IR in
+shift.
