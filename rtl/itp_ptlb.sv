@@ -722,12 +722,14 @@ module itp_ptlb
 
   // Every request in stages 1 to 3 holds a response slot until it misses, so that the
   // hit path never waits. A walk response takes a slot that a miss left free, and a
-  // queued word leaves in a cycle without a hit. A walk response or queued word that has
-  // waited eight cycles of back-to-back requests holds the request port for one cycle.
+  // queued word leaves in a cycle without a hit. Only a walk response that finds every
+  // slot taken for eight cycles holds the request port for one cycle; a queued word may
+  // wait as long as an unbroken run of hits lasts, because the workload's one request
+  // every cycle leaves the response pins no other cycle.
   assign used_base = 4'(s1_valid) + 4'(s2_valid) + 4'(s3_hit_valid) + 4'(rsp_count) + 4'(wrsp_fire);
 
   always_ff @(posedge clk) begin
-    if (rst || !(wrsp_waiting || rsp_count > 4'd1) || !req_ready_q) begin
+    if (rst || !wrsp_waiting || !req_ready_q) begin
       wrsp_wait_q <= '0;
     end else if (!wrsp_starved) begin
       wrsp_wait_q <= wrsp_wait_q + 4'd1;
