@@ -8,7 +8,7 @@ mode with 5% OCV and the 3% setup uncertainty; placed figures use ideal clocks.
 no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC   area (um2)   record
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 1   walker count        synthesis      -140     -127,413  --      --       --    16,012 (8)   01_walker_count.rst
-2   first placement     detailed place +17.0    0         --      --       --    33,573 die   02_first_placement.rst
+2   first placement     detailed place +17.0    0         --      --       --    34,341 die   02_first_placement.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is gatesyn's estimate before any repair, by ideal clocks and
