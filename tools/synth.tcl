@@ -31,7 +31,8 @@ read_rtl -top zincite_itp {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # SYNTHESIS
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages [file rootname $netlist]_stages
 
 # RESULTS
 file mkdir $reports

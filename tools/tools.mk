@@ -18,6 +18,27 @@ EQUIV_CMD = eqcheck --config
 OPENROAD_CMD = $(PINNED) openroad -exit -no_init
 VIEW_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD)
 
+# LANDING CHECKS
+# These run on CPUs 0-3 with four threads, beside layout runs on the others.
+CI_CPUS ?= 0-3
+CI_THREADS ?= 4
+CI_PINNED = THREADS=$(CI_THREADS) taskset -c $(CI_CPUS)
+CI_PNR_CMD = $(CI_PINNED) laypnr -exit
+
+# EQUIVALENCE
+# The placed netlist against the RTL, guided by the stages of synthesis.
+EQUIV_DIR ?= build/ci/equiv
+EQUIV_CASE_DIR ?= build/ci/equiv_case
+
+.PHONY: equiv-run equiv-case-run
+equiv-run: build/flow/4_global.odb
+	$(CI_PINNED) tools/equiv.sh build/flow/4_global.odb build/flow/synth_stages $(EQUIV_DIR)
+
+equiv-case-run: build/flow/4_global.odb
+	! FAULTS=tests/cases/equiv_fault.tcl $(CI_PINNED) tools/equiv.sh build/flow/4_global.odb build/flow/synth_stages $(EQUIV_CASE_DIR)
+	@grep -q "Verdict: NOT-EQUIVALENT" $(EQUIV_CASE_DIR)/eqcheck.out || { echo "the proof missed the inverted buffer"; exit 1; }
+	@echo "the proof fails the netlist with the inverted buffer"
+
 endif
 
 # FOUR-STATE SIMULATION
