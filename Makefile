@@ -1,11 +1,13 @@
 include flow/flow.mk
--include flow/ci.mk
+include flow/ci.mk
 
 SIGNOFF := signoff run signoff/zincite_itp.toml
 SIGNOFF_OUT := build/signoff
 SIM := build/sim
 
 .PHONY: all sim bench mutants coverage early vt vt-case docs ci ci-function ci-layout signoff clean-signoff
+
+.DEFAULT_GOAL := all
 
 all: place
 
