@@ -39,7 +39,6 @@ equiv-case-run: build/flow/4_global.odb
 	@grep -q "Verdict: NOT-EQUIVALENT" $(EQUIV_CASE_DIR)/eqcheck.out || { echo "the proof missed the inverted buffer"; exit 1; }
 	@echo "the proof fails the netlist with the inverted buffer"
 
-endif
 
 # FOUR-STATE SIMULATION
 # Every testbench run in the simulator's four-state mode, where a control
@@ -50,3 +49,5 @@ sim-four-state:
 	@mkdir -p $(FOUR_STATE)
 	python3 scripts/bench_files.py > $(FOUR_STATE)/files.f
 	python3 scripts/bench_runs.py $(FOUR_STATE) $(SIM_CMD) -f $(FOUR_STATE)/files.f --top zincite_itp_tb --timescale 1ns/1ps
+
+endif
