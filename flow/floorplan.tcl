@@ -41,7 +41,9 @@ set site_width [expr {double([$row_site getWidth]) / $dbu}]
 set row_height [expr {double([$row_site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+# The height is a whole number of macro pitches, so the PDE-level columns that
+# hang from the north edge also start on an M4 track.
+set core_height [expr {ceil($aspect * $core_width / $macro_pitch) * $macro_pitch}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

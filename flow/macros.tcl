@@ -36,7 +36,7 @@ set ptlb [macros_of fakeram_256x64]
 if {[llength $ptlb] != 4} { error "expected four fakeram_256x64, found [llength $ptlb]" }
 set ram_width [micron [[[lindex $ptlb 0] getMaster] getWidth]]
 set ram_height [micron [[[lindex $ptlb 0] getMaster] getHeight]]
-set ptlb_height [expr {2 * $ram_height + $row_height}]
+set ptlb_height [expr {ceil($ram_height / $macro_pitch) * $macro_pitch + $ram_height}]
 
 # PDE-LEVEL CANYON
 # Tag macros in the west column with pins east, pointer macros in the east
@@ -46,7 +46,9 @@ set pde [macros_of fakeram7_128x64]
 if {[llength $pde] != 8} { error "expected eight fakeram7_128x64, found [llength $pde]" }
 set cache_width [micron [[[lindex $pde 0] getMaster] getWidth]]
 set cache_height [micron [[[lindex $pde 0] getMaster] getHeight]]
-set cache_step [expr {ceil($cache_height / $row_height) * $row_height}]
+# Macros sit on the 2.16 um pitch where rows and M4 tracks meet: their M4 pins
+# are then on track, and the router finds an access point on every one.
+set cache_step [expr {ceil($cache_height / $macro_pitch) * $macro_pitch}]
 set pde_width [expr {2 * $cache_width + $pde_channel}]
 set pde_bottom [expr {$core_y1 - 4 * $cache_step}]
 # The canyon is centred a little east of the middle, which leaves the
@@ -61,14 +63,14 @@ set ptlb_span [expr {$pde_bottom - $macro_gap - $core_y0 - $macro_gap}]
 if {$ptlb_span < $ptlb_height} {
     error [format "the core is %.2f um too short for both canyons" [expr {$ptlb_height - $ptlb_span}]]
 }
-set ptlb_y [snap [expr {$core_y0 + $macro_gap + ($ptlb_span - $ptlb_height) / 2}] $core_y0 $row_height]
+set ptlb_y [snap [expr {$core_y0 + $macro_gap + ($ptlb_span - $ptlb_height) / 2}] $core_y0 $macro_pitch]
 set ptlb_x [snap [expr {$core_x0 + $macro_gap}] $core_x0 $site_width]
 
 # PLACEMENT
 foreach inst $ptlb {
     set way [way_of $inst]
     set x [expr {$way == 0 ? $ptlb_x : [snap [expr {$ptlb_x + $ram_width + $ptlb_channel}] $core_x0 $site_width]}]
-    set y [expr {[string match *tag* [$inst getName]] ? [snap [expr {$ptlb_y + $ram_height}] $core_y0 $row_height] : $ptlb_y}]
+    set y [expr {[string match *tag* [$inst getName]] ? [snap [expr {$ptlb_y + $ram_height}] $core_y0 $macro_pitch] : $ptlb_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$way == 0 ? "MY" : "R0"}] -exact
 }
 foreach inst $pde {

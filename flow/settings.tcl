@@ -16,12 +16,14 @@ foreach vt {LVT SLVT RVT} {
     }
 }
 foreach master $macro_masters { lappend slow_libs $platform/lib/NLDM/$master.lib }
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 
 # FLOORPLAN
 set site asap7sc7p5t
 set utilization 0.53
 set aspect 1.5                ;# core height over width
 set core_margin 2.16          ;# die edge to core edge, 8 rows
+set macro_pitch 2.16          ;# rows (0.27 um) and M4 tracks (0.048 um) coincide every 2.16 um
 set macro_gap 14.0            ;# least channel beside a macro, so that its rows get taps
 set ptlb_channel 18.0
 set pde_channel 18.0
@@ -43,10 +45,31 @@ set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M7
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_lead 60       ;# SRAM input hold of 50 ps and its derate
+set hold_margin 10
+
+# ROUTING AND FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # LOADING
 proc load_design {database} {
     global slow_libs threads dont_use
     foreach lib $slow_libs { read_liberty $lib }
+    read_db $database
+    set_thread_count $threads
+    set_dont_use $dont_use
+}
+
+# Both corners in one session, for repair and reports after the clock tree.
+proc load_corners {database} {
+    global slow_libs fast_libs threads dont_use
+    define_corners slow fast
+    foreach lib $slow_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
     read_db $database
     set_thread_count $threads
     set_dont_use $dont_use

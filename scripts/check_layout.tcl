@@ -250,29 +250,144 @@ foreach cell $scan {
 }
 if {!$stitched} {
     puts "NOTE scan/chains: not stitched yet, no scan input is connected"
-} else {
-    set lengths {}
-    set seen 0
-    for {set chain 0} {$chain < 16} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set length 0
-        while {$net ne "NULL" && $length <= [llength $scan]} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-                    incr length
-                    set next [[[$iterm getInst] findITerm QN] getNet]
-                }
-            }
-            set net $next
-        }
-        lappend lengths $length
-        incr seen $length
-    }
-    set longest [tcl::mathfunc::max {*}$lengths]
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    result scan/chain_balance [expr {$shortest > 0 && ($longest - $shortest) <= 0.02 * $longest}] "chain lengths $lengths"
-    result scan/chain_cover [expr {$seen == [llength $scan]}] "$seen of [llength $scan] scan flops on the chains"
+    finish
 }
+
+# STAGGER GROUPS
+# A flop's group is the group mux whose output reaches its clock pin through
+# clock gates, buffers and the fabric clock mux.
+set group_of {}
+foreach group {0 1 2 3} {
+    set mux [$block findInst u_clock_reset.u_group_mux$group.u_mux]
+    if {$mux eq "NULL"} continue
+    set pending [list [[$mux findITerm Y] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            set master [[$cell getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "CLK"} {
+                dict set group_of [$cell getName] $group
+            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+                lappend pending [[$cell findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master] || ([string match AO22* $master] && $pin in {A1 B1})} {
+                lappend pending [[$cell findITerm Y] getNet]
+            }
+        }
+    }
+}
+
+# Scan loads of a net: the SI pins, latch inputs and ports that it reaches
+# through buffers and inverters, which hold repair may have put in.
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            set master [[$cell getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found [list flop $cell]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend found [list latch $cell]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                lappend pending [[$cell findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# CHAIN WALK
+set lengths {}
+set on_chain {}
+set broken {}
+set lockups {}
+set order_faults {}
+set end_faults {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL"} {
+        lappend broken "scan_in\[$chain\] missing"
+        lappend lengths 0
+        continue
+    }
+
+    # The chain opens with a lockup latch on the undelayed core clock.
+    set loads [scan_loads [$scan_in getNet]]
+    set net [$scan_in getNet]
+    if {[llength $loads] == 1 && [lindex $loads 0 0] eq "latch"} {
+        set latch [lindex $loads 0 1]
+        if {[source_port [[$latch findITerm CLK] getNet]] ne "core_clk"} {
+            lappend lockups "[$latch getName] not on the undelayed core_clk"
+        }
+        set net [[$latch findITerm Q] getNet]
+    } else {
+        lappend lockups "chain $chain has no lockup latch"
+    }
+
+    set cells {}
+    set last ""
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend broken "chain $chain splits or stops after [llength $cells] flops, at [$net getName]"
+            break
+        }
+        lassign [lindex $loads 0] kind item
+        if {$kind eq "port"} {
+            if {$item ne "scan_out\[$chain\]"} { lappend broken "chain $chain ends on $item" }
+            break
+        }
+        if {$kind ne "flop" || [dict exists $on_chain [$item getName]]} {
+            lappend broken "chain $chain runs into [$item getName] again"
+            break
+        }
+        dict set on_chain [$item getName] $chain
+        lappend cells $item
+        set net [[$item findITerm QN] getNet]
+    }
+    lappend lengths [llength $cells]
+
+    # Groups run from G3 down to G0 along the chain.
+    set previous 3
+    foreach cell $cells {
+        set group [expr {[dict exists $group_of [$cell getName]] ? [dict get $group_of [$cell getName]] : -1}]
+        if {$group < 0 || $group > $previous} {
+            lappend order_faults "[$cell getName] (G$group) after G$previous in chain $chain"
+            break
+        }
+        set previous $group
+    }
+    if {[llength $cells] && [dict exists $group_of [[lindex $cells 0] getName]] && [dict get $group_of [[lindex $cells 0] getName]] != 3} {
+        lappend order_faults "chain $chain starts in G[dict get $group_of [[lindex $cells 0] getName]]"
+    }
+
+    # A synchronizer's first stage never ends a chain.
+    if {[llength $cells] && [regexp {_sync\.meta} [[lindex $cells end] getName]]} {
+        lappend end_faults "chain $chain ends on [[lindex $cells end] getName]"
+    }
+}
+
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+result scan/chain_walk [expr {![llength $broken]}] [join [lrange $broken 0 3] ", "]
+result scan/chain_balance [expr {$shortest > 0 && ($longest - $shortest) <= 0.02 * $longest}] "chain lengths $lengths"
+result scan/chain_cover [expr {[dict size $on_chain] == [llength $scan]}] "[dict size $on_chain] of [llength $scan] scan flops on the chains"
+result scan/lockup [expr {![llength $lockups]}] [join [lrange $lockups 0 3] ", "]
+result scan/group_order [expr {![llength $order_faults]}] [join [lrange $order_faults 0 3] ", "]
+result scan/chain_end [expr {![llength $end_faults]}] [join [lrange $end_faults 0 3] ", "]
 
 finish
