@@ -9,6 +9,8 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 1   walker count        synthesis      -140     -127,413  --      --       --    16,012 (8)   01_walker_count.rst
 2   first placement     detailed place +17.0    0         --      --       --    34,341 die   02_first_placement.rst
+3   chains and tree     global route   +8.7     0         +9.3 FF 0        --    12,688 cells 03_chains_tree_route.rst
+4   detailed route      failed         --       --        --      0        --    --           03_chains_tree_route.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is gatesyn's estimate before any repair, by ideal clocks and
