@@ -13,5 +13,5 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 4   detailed route      failed         --       --        --      0        --    --           03_chains_tree_route.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
-Synthesis slack is gatesyn's estimate before any repair, by ideal clocks and
+Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
 fan-out wire loads.
