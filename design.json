@@ -92,7 +92,8 @@
       "+test=reset_fab_tap",
       "+test=regs_mbist",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

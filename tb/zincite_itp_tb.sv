@@ -24,6 +24,10 @@ module zincite_itp_tb;
     trst_n = 1'b0;
   end
 
+  // Capture mode is set before the first clock edge and held.
+  initial
+    test_mode = $test$plusargs("test=capture");
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
@@ -184,8 +188,13 @@ module zincite_itp_tb;
     .itlb_ctx_root  (itlb_ctx_root)
   );
 
+  // In test mode the registers run on core_clk, and so does the master.
+  logic ahb_clk;
+
+  assign ahb_clk = test_mode ? core_clk : fab_clk;
+
   itp_ahb_master u_ahb (
-    .hclk      (fab_clk),
+    .hclk      (ahb_clk),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
     .hwrite    (ahb_hwrite),
@@ -212,6 +221,7 @@ module zincite_itp_tb;
   localparam bit [11:0] ASID_A = 12'h005;
   localparam bit [11:0] ASID_B = 12'h009;
   localparam bit [11:0] ASID_STRANGER = 12'h007;
+  localparam bit [11:0] ASID_C = 12'h00C;         // even, on the tables of ASID_A
   localparam bit [63:0] LEAF = 64'h67;          // P, RW, US, A, D
   localparam bit [31:0] REG_ID = 32'h000;
   localparam bit [31:0] REG_CTRL = 32'h004;
@@ -593,6 +603,19 @@ module zincite_itp_tb;
         bench_fail($sformatf("%s: expected %0d L2 reads, saw %0d", what, reads, u_l2.reads_total - prior));
     endtask
 
+    // A walk that finds its PDE-level entry reads the leaf line alone.
+    static task automatic expect_pde(bit [11:0] asid, bit [44:0] vpn, bit hit, string what);
+      xlate_t      result;
+      int unsigned latency;
+      int unsigned prior = u_l2.reads_total;
+      map4k(asid, vpn);
+      ask(asid, vpn, result, latency);
+      if (hit && u_l2.reads_total - prior != 1)
+        bench_fail($sformatf("%s: expected a PDE-level hit and 1 L2 read, saw %0d", what, u_l2.reads_total - prior));
+      if (!hit && u_l2.reads_total - prior < 2)
+        bench_fail($sformatf("%s: expected a PDE-level miss, saw %0d L2 reads", what, u_l2.reads_total - prior));
+    endtask
+
     static task automatic expect_result(bit [11:0] asid, bit [44:0] vpn, xlate_t want, string what);
       xlate_t      result;
       int unsigned latency;
@@ -891,6 +914,17 @@ module zincite_itp_tb;
       expect_hit(ASID_A, vpn_at(1, 0, 3, 7, 100), "hit in the 2 MB part of a 1 GB page");
       expect_walk(ASID_A, vpn_at(1, 0, 3, 8, 0), -1, "another 2 MB part of a 1 GB page");
 
+      // A 2 MB fill answers from the fill buffer with its size. Hits on other pages in every
+      // cycle keep it there until the first request inside the page compares it.
+      map2m(ASID_A, vpn_at(1, 0, 2, 6, 7));
+      offer(ASID_A, vpn_at(1, 0, 2, 6, 7));
+      for (int i = 0; i < 90; i++)
+        if (i >= 60 && i % 6 == 0)
+          offer(ASID_A, vpn_at(1, 0, 2, 6, 100 + i));
+        else
+          offer(ASID_A, nearby[i % 2]);
+      drain("2 MB page in the fill buffer");
+
       // faults at each level
       memory.set_entry(root_a, vpn_at(4, 2, 0, 0, 0), 4, 64'h0000_0000_0123_40A7);
       memory.set_entry(root_a, vpn_at(5, 0, 0, 0, 0), 5, 64'h0000_0000_0123_40A7);
@@ -951,6 +985,37 @@ module zincite_itp_tb;
       drain("old ASID after a context switch");
       send_context(ASID_A, root_a);
       expect_hit(ASID_A, nearby[2], "hit after switching back");
+
+      // Responses held back fill every slot. The request port closes in time, and every request
+      // accepted meanwhile is answered once.
+      rsp_ready_pct = 0;
+      for (int i = 0; i < 40; i++)
+        offer(ASID_A, nearby[i % 3]);
+      wait_cycles(60);
+      if (offers.size() == 0)
+        bench_fail("40 requests accepted while every response was held back");
+      rsp_ready_pct = 100;
+      drain("responses held back");
+
+      pde_replacement();
+    endtask
+
+    // PDE-level pseudo-LRU: the entry used last is never the next victim. Each set takes four
+    // fills, a hit on one of them (a different way in each set under fill order), a fill that
+    // must keep that entry, and two more fills of which the second must keep the first. The
+    // sets have VA[25] set.
+    static task automatic pde_replacement();
+      for (int s = 0; s < 4; s++) begin
+        bit [44:0] tag[7];
+        int        use_order[10] = '{0, 1, 2, 3, s, 4, s, 5, 6, 5};
+        bit        use_hit[10] = '{0, 0, 0, 0, 1, 0, 1, 0, 0, 1};
+        for (int t = 0; t < 7; t++)
+          tag[t] = vpn_at(22, 0, t / 4, 16 + s + 128 * (t % 4), 0);
+        // Each use walks a page of its own, so the prefetch TLB never answers.
+        for (int n = 0; n < 10; n++)
+          expect_pde(ASID_A, tag[use_order[n]] + 45'(8 * n), use_hit[n],
+                     $sformatf("PDE-level set %0d, use %0d of region %0d", 16 + s, n, use_order[n]));
+      end
     endtask
 
     static function automatic bit [44:0] page_in(bit [39:0] region, int page);
@@ -1022,6 +1087,9 @@ module zincite_itp_tb;
       review_r7();
       review_r5();
       review_r4();
+      send_context(ASID_C, root_a);
+      fill_buffer_burst(ASID_C);
+      send_context(ASID_A, root_a);
     endtask
 
     // R1: two ASIDs map one VA to different PPNs, with a context switch while a walk of the
@@ -1241,6 +1309,57 @@ module zincite_itp_tb;
       set_ctrl(1'b0, 1'b0, 1'b0);
     endtask
 
+    // A delta walk fills the buffer while a request in every cycle keeps the macros busy, and the
+    // buffer drains once the requests stop. Every page of the region then hits unless its fill was
+    // counted as dropped. It runs in an even ASID, and the region uses way-0 sets of its own.
+    static task automatic fill_buffer_burst(bit [11:0] asid);
+      bit [44:0]   hot[16];
+      bit [39:0]   source = vpn_at(23, 0, 0, 64, 0) >> 5;
+      bit [39:0]   target = vpn_at(23, 0, 0, 65, 224) >> 5;
+      bit [31:0]   prior[8];
+      bit [31:0]   after[8];
+      int unsigned missed = 0;
+
+      invalidate(INV_ALL, '0, '0);
+      for (int i = 0; i < 16; i++) begin
+        hot[i] = vpn_at(23, 0, 0, 32 + i, i);
+        map4k(asid, hot[i]);
+        offer(asid, hot[i]);
+      end
+      map4k(asid, page_in(source, 0));
+      map_region(asid, target);
+      memory.set_payload(root_a, page_in(source, 0), slot(0, 2'd3, 16'(target - source)));
+      drain("fill buffer burst warm-up");
+      set_ctrl(1'b0, 1'b1, 1'b0);
+      snapshot(prior);
+
+      offer(asid, page_in(source, 0));
+      for (int i = 0; i < 400; i++) begin
+        while (offers.size() < 3)
+          offer(asid, hot[$urandom_range(15, 0)]);
+        @(posedge core_clk);
+      end
+      drain("fill buffer burst");
+      wait_cycles(100);
+      snapshot(after);
+      if (!region_read_whole(asid, target))
+        bench_fail("fill buffer burst: the delta walk did not read its region");
+
+      for (int k = 0; k < 32; k++) begin
+        xlate_t      result;
+        int unsigned latency;
+        int unsigned reads = u_l2.reads_total;
+        ask(asid, page_in(target, k), result, latency);
+        if (u_l2.reads_total != reads)
+          missed++;
+      end
+      if (missed > after[5] - prior[5])
+        bench_fail($sformatf("fill buffer burst: %0d delta pages missed, %0d fills counted as dropped", missed,
+                             after[5] - prior[5]));
+      $display("fill buffer burst: %0d delta pages missed, %0d fills dropped", missed, after[5] - prior[5]);
+      set_ctrl(1'b0, 1'b0, 1'b0);
+    endtask
+
     // DIRECTED: INVALIDATIONS
     // Each case warms the pages it checks right before its invalidation, in sets of their own.
     static task automatic test_inval();
@@ -1337,6 +1456,55 @@ module zincite_itp_tb;
       if (!u_scoreboard.last_result[{ASID_A, stale_ctx}].retry)
         bench_fail("stale demand restarted in another context was not retried");
       send_context(ASID_A, root_a);
+
+      walk_cache_reads();
+    endtask
+
+    static task automatic wait_sweep();
+      while (itlb_req_ready !== 1'b1 && cycle - inval_cycle < 1000)
+        @(posedge core_clk);
+    endtask
+
+    // L2 reads of each walk against what the walk caches hold: repeated PDE-level hits in one
+    // 2 MB region, every kind of invalidation, and an ASID sweep beside the other ASID's entries.
+    static task automatic walk_cache_reads();
+      bit [44:0] page[11];
+      bit [44:0] other = vpn_at(25, 1, 0, 0, 0);
+      bit [44:0] elsewhere = vpn_at(25, 0, 0, 9, 0);
+
+      for (int i = 0; i < 11; i++) begin
+        page[i] = vpn_at(25, 0, 0, 3, 8 * i);
+        map4k(ASID_A, page[i]);
+      end
+      map4k(ASID_B, other);
+      map4k(ASID_B, other + 45'd8);
+      map4k(ASID_A, elsewhere);
+
+      expect_walk(ASID_A, page[0], 5, "walk cache: first walk in a 2 MB region");
+      expect_walk(ASID_A, page[1], 1, "walk cache: second walk in the region");
+      expect_walk(ASID_A, page[2], 1, "walk cache: third walk in the region");
+      expect_walk(ASID_A, page[3], 1, "walk cache: fourth walk in the region");
+
+      invalidate(INV_ALL, '0, '0);
+      expect_walk(ASID_A, page[4], 5, "walk cache: first walk after an invalidation of all");
+      expect_walk(ASID_A, page[5], 1, "walk cache: refilled after an invalidation of all");
+      invalidate(INV_VA, elsewhere, '0);
+      expect_walk(ASID_A, page[6], 5, "walk cache: first walk after an invalidation by VA of another page");
+      expect_walk(ASID_A, page[7], 1, "walk cache: refilled after an invalidation by VA");
+
+      send_context(ASID_B, root_b);
+      expect_walk(ASID_B, other, 5, "walk cache: first walk of the other ASID");
+      send_context(ASID_A, root_a);
+      invalidate(INV_ASID, '0, ASID_B);
+      wait_sweep();
+      expect_walk(ASID_A, page[8], 1, "walk cache: entry kept by the sweep of another ASID");
+      send_context(ASID_B, root_b);
+      expect_walk(ASID_B, other + 45'd8, 5, "walk cache: swept ASID walks from the root");
+      send_context(ASID_A, root_a);
+      invalidate(INV_ASID, '0, ASID_A);
+      wait_sweep();
+      expect_walk(ASID_A, page[9], 5, "walk cache: first walk after the sweep of its ASID");
+      expect_walk(ASID_A, page[10], 1, "walk cache: refilled after the sweep");
     endtask
 
     // DIRECTED: LOOKAHEAD SCANNER AND REDIRECTS
@@ -1474,7 +1642,68 @@ module zincite_itp_tb;
       while (beats.size() > 0)
         @(posedge core_clk);
       wait_cycles(300);
+
+      filter_order();
       set_ctrl(1'b0, 1'b0, 1'b0);
+    endtask
+
+    // The recent-page filter keeps the last 16 pages entered, first in first out. The pages sit
+    // under a PDPT index with bit 7 set, so their VPN bit 25 is one.
+    static task automatic filter_order();
+      bit [44:0] page[17];
+      for (int i = 0; i < 17; i++) begin
+        page[i] = vpn_at(24, 0, 129, 0, 8 * i);
+        map4k(ASID_A, page[i]);
+      end
+      invalidate(INV_ALL, '0, '0);
+      for (int i = 0; i < 17; i++) begin
+        ftq_send(page[i], page[i], 1'b0, epoch);
+        wait_cycles(12);
+      end
+      wait_cycles(200);
+      for (int i = 0; i < 17; i++)
+        if (u_l2.reads_of_line(leaf_of(ASID_A, page[i])) != 1)
+          bench_fail($sformatf("filter: lookahead page %0d read %0d times, expected once", i,
+                               u_l2.reads_of_line(leaf_of(ASID_A, page[i]))));
+      for (int i = 1; i < 17; i++)
+        ftq_send(page[i], page[i], 1'b0, epoch);
+      wait_cycles(200);
+      for (int i = 1; i < 17; i++)
+        if (u_l2.reads_of_line(leaf_of(ASID_A, page[i])) != 1)
+          bench_fail($sformatf("filter: page %0d among the last 16 entered was walked again", i));
+      ftq_send(page[0], page[0], 1'b0, epoch);
+      wait_cycles(200);
+      if (u_l2.reads_of_line(leaf_of(ASID_A, page[0])) != 2)
+        bench_fail("filter: the oldest of 17 pages entered was not walked again");
+
+      // Pages entered in pairs from ftq_va0 and ftq_va1, twice with the slot order shifted by one,
+      // so that both addresses of a beat reach every filter entry.
+      for (int shift = 0; shift < 2; shift++)
+        filter_pairs(shift);
+    endtask
+
+    static task automatic filter_pairs(int shift);
+      bit [44:0] pair[17];
+      for (int i = 0; i < 17; i++) begin
+        pair[i] = vpn_at(24, 0, 130 + shift, 0, 8 * i);
+        map4k(ASID_A, pair[i]);
+      end
+      if (shift != 0) begin
+        ftq_send(pair[16], pair[16], 1'b0, epoch);
+        wait_cycles(12);
+      end
+      for (int i = 0; i < 8; i++) begin
+        ftq_send(pair[2 * i], pair[2 * i + 1], 1'b1, epoch);
+        wait_cycles(16);
+      end
+      wait_cycles(200);
+      for (int i = 0; i < 16; i++)
+        ftq_send(pair[i], pair[i], 1'b0, epoch);
+      wait_cycles(200);
+      for (int i = 0; i < 16; i++)
+        if (u_l2.reads_of_line(leaf_of(ASID_A, pair[i])) != 1)
+          bench_fail($sformatf("filter: page %0d entered in a pair (shift %0d) read %0d times, expected once", i, shift,
+                               u_l2.reads_of_line(leaf_of(ASID_A, pair[i]))));
     endtask
 
     // One demand walk in a fresh page, with the merge that the model predicts for it.
@@ -1598,6 +1827,79 @@ module zincite_itp_tb;
       void'(merges_compare(seen_mark, expected_mark, 1'b1, "learning after an invalidation"));
 
       delta_chain();
+      learn_saturation();
+      visited_pairs();
+    endtask
+
+    // A delta seen again in a slot at confidence 3 changes nothing, in each of the three slots.
+    static task automatic learn_saturation();
+      bit [39:0] home = vpn_at(26, 0, 0, 0, 0) >> 5;
+      int        seen_mark = u_l2.merge_log.size();
+      int        expected_mark = merges_expected.size();
+
+      set_ctrl(1'b0, 1'b0, 1'b1);
+      map4k(ASID_A, page_in(home, 0));
+      memory.set_payload(root_a, page_in(home, 0), slot(0, 2'd3, 16'd3) | slot(1, 2'd3, 16'd5) | slot(2, 2'd3, 16'd7));
+      for (int k = 0; k < 3; k++) begin
+        learn_step(ASID_A, page_in(home, 1 + k));
+        learn_step(ASID_A, page_in(home + 40'(3 + 2 * k), 0));
+      end
+      wait_cycles(50);
+      void'(merges_compare(seen_mark, expected_mark, 1'b1, "confidence saturation"));
+      set_ctrl(1'b0, 1'b0, 1'b0);
+    endtask
+
+    // Sixteen delta walks fill the visited-region filter. Each slot of later leaf events then
+    // names a region in each filter entry and none is walked again, until a seventeenth region
+    // pushes out the oldest.
+    static task automatic visited_pairs();
+      bit [39:0]   target = vpn_at(27, 0, 0, 0, 0) >> 5;
+      bit [39:0]   source = vpn_at(27, 0, 0, 8, 0) >> 5;
+      bit [39:0]   probe = vpn_at(27, 0, 0, 12, 0) >> 5;
+      int unsigned reads[17];
+      bit [55:0]   payload;
+
+      set_ctrl(1'b0, 1'b1, 1'b0);
+      for (int i = 0; i < 17; i++)
+        map_region(ASID_A, target + 40'(i));
+
+      for (int i = 0; i < 16; i++) begin
+        map4k(ASID_A, page_in(source + 40'(i), 0));
+        memory.set_payload(root_a, page_in(source + 40'(i), 0), slot(0, 2'd3, 16'(target + 40'(i) - source - 40'(i))));
+        expect_walk(ASID_A, page_in(source + 40'(i), 0), -1, "visited filter: delta source");
+        wait_cycles(20);
+      end
+      wait_cycles(300);
+      for (int i = 0; i < 16; i++) begin
+        if (!region_read_whole(ASID_A, target + 40'(i)))
+          bench_fail($sformatf("visited filter: target region %0d was not walked", i));
+        reads[i] = region_line_reads(ASID_A, target + 40'(i));
+      end
+
+      for (int e = 0; e < 16; e++) begin
+        payload = '0;
+        for (int k = 0; k < 3; k++)
+          payload |= slot(k, 2'd3, 16'(target + 40'((e + k) % 16) - probe - 40'(e)));
+        map4k(ASID_A, page_in(probe + 40'(e), 0));
+        memory.set_payload(root_a, page_in(probe + 40'(e), 0), payload);
+        expect_walk(ASID_A, page_in(probe + 40'(e), 0), -1, "visited filter: leaf naming visited regions");
+      end
+      wait_cycles(200);
+      for (int i = 0; i < 16; i++)
+        if (region_line_reads(ASID_A, target + 40'(i)) != reads[i])
+          bench_fail($sformatf("visited filter: region %0d in the filter was walked again", i));
+
+      map4k(ASID_A, page_in(source + 40'd16, 0));
+      memory.set_payload(root_a, page_in(source + 40'd16, 0), slot(0, 2'd3, 16'(target + 40'd16 - source - 40'd16)));
+      expect_walk(ASID_A, page_in(source + 40'd16, 0), -1, "visited filter: seventeenth region");
+      wait_cycles(200);
+      map4k(ASID_A, page_in(source + 40'd17, 0));
+      memory.set_payload(root_a, page_in(source + 40'd17, 0), slot(0, 2'd3, 16'(target - source - 40'd17)));
+      expect_walk(ASID_A, page_in(source + 40'd17, 0), -1, "visited filter: oldest region again");
+      wait_cycles(200);
+      if (!region_read_whole(ASID_A, target + 40'd16) || region_line_reads(ASID_A, target) == reads[0])
+        bench_fail("visited filter: the oldest of 17 regions was not walked again");
+      set_ctrl(1'b0, 1'b0, 1'b0);
     endtask
 
     // Chain Q0 -> Q1 -> Q2 -> Q3 -> Q4 with the depth limit at 3, a slot under the threshold,
@@ -2170,6 +2472,34 @@ module zincite_itp_tb;
                u_l2.merge_log.size(), u_l2.reads_total);
     endtask
 
+    // Capture mode (test_mode high, scan_en low): the reset pins act without synchronizers and the
+    // registers run on core_clk. Walks, hits, registers and a core reset behave as in func mode.
+    static task automatic test_capture();
+      bit [44:0] page[4];
+      bit [31:0] counts[8];
+
+      for (int i = 0; i < 4; i++) begin
+        page[i] = vpn_at(28, 0, 0, 0, 8 * i);
+        map4k(ASID_A, page[i]);
+      end
+      reg_expect(REG_ID, 32'h2171_7001, "ID in capture mode");
+      set_ctrl(1'b0, 1'b0, 1'b0);
+      reg_expect(REG_CTRL, 32'h0, "CTRL written in capture mode");
+      expect_walk(ASID_A, page[0], 5, "walk in capture mode");
+      expect_hit(ASID_A, page[0], "hit in capture mode");
+      expect_walk(ASID_A, page[1], 1, "PDE-level hit in capture mode");
+      snapshot(counts);
+      if (counts[0] != u_scoreboard.accepted_since_reset || counts[2] != 2)
+        bench_fail($sformatf("capture mode: counters %0d requests and %0d demand walks, expected %0d and 2", counts[0],
+                             counts[2], u_scoreboard.accepted_since_reset));
+
+      pulse_core_reset(3);
+      send_context(ASID_A, root_a);
+      expect_walk(ASID_A, page[0], 5, "walk after a core reset in capture mode");
+      expect_walk(ASID_A, page[2], 1, "PDE-level hit after a core reset in capture mode");
+      reg_expect(REG_CTRL, 32'h0, "CTRL kept by a core reset in capture mode");
+    endtask
+
     static task automatic workload_fetch();
       int page = 0;
       while (fetch_on) begin
@@ -2309,6 +2639,7 @@ module zincite_itp_tb;
       "reset_fab_tap": bench::test_reset_fab_tap();
       "regs_mbist":    bench::test_regs_mbist();
       "stress":        bench::test_stress();
+      "capture":       bench::test_capture();
       default:         bench_fail($sformatf("unknown test %s", test_name));
     endcase
     bench::drain("end of the test");
