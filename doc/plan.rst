@@ -223,7 +223,8 @@ A walker takes a demand, lookahead or delta walk, looks up the walk caches, and
 then reads one PTE line per remaining level from the L2, with at most one read
 outstanding under its own ID. Demands go ahead of lookahead and delta walks at
 dispatch, at the walk-cache port and at the L2 read port, and lookahead and delta
-requests take turns behind them. Lookahead and delta walks together hold at most
+requests take turns behind them. Within one class the walk-cache and L2 read ports
+pick walkers round-robin, starting after the walker granted last. Lookahead and delta walks together hold at most
 ``cfg_la_limit`` walkers (reset 4, ``NUM_WALKERS`` - 2), so a demand never waits
 behind a pool full of prefetches. With ``cfg_la_limit`` at 0 the requests wait in
 the pool and none starts.
@@ -251,7 +252,9 @@ is walked. ``ev_walk_demand`` counts new demand walks only, not joins, restarts 
 retries.
 
 The PML4E- and PDPTE-level caches are 16-entry CAMs in flops, tagged {ASID,
-VA[56:39]} and {ASID, VA[56:30]}. The PDE-level cache has 128 sets of 4 ways,
+VA[56:39]} and {ASID, VA[56:30]}. A fill rewrites a matching entry, else takes the
+lowest free entry, else the tree pseudo-LRU victim, and every hit and fill
+touches its entry in the tree. The PDE-level cache has 128 sets of 4 ways,
 indexed by VA[27:21]. Each way is a tag macro and a pointer macro, with valid bits
 and tree pseudo-LRU in flops. Its single port serves lookups first, the ASID sweep
 second and fills last, and a PDE-level fill reads its set before it writes, so it
