@@ -52,3 +52,8 @@ sources.VDD = [["M9", 38.393, 13.870], ["M9", 38.393, 19.870], ["M9", 38.393, 25
 sources.VSS = [["M9", 34.393, 63.870], ["M9", 34.393, 69.870], ["M9", 34.393, 75.870], ["M9", 26.393, 63.870], ["M9", 26.393, 69.870], ["M9", 26.393, 75.870], ["M9", 34.393, 163.870], ["M9", 34.393, 169.870], ["M9", 34.393, 175.870], ["M9", 26.393, 163.870], ["M9", 26.393, 169.870], ["M9", 26.393, 175.870], ["M9", 90.393, 13.870], ["M9", 90.393, 19.870], ["M9", 90.393, 25.870], ["M9", 82.393, 13.870], ["M9", 82.393, 19.870], ["M9", 82.393, 25.870], ["M9", 90.393, 113.870], ["M9", 90.393, 119.870], ["M9", 90.393, 125.870], ["M9", 82.393, 113.870], ["M9", 82.393, 119.870], ["M9", 82.393, 125.870], ["M9", 90.393, 213.870], ["M9", 90.393, 217.370], ["M9", 90.393, 220.870], ["M9", 82.393, 213.870], ["M9", 82.393, 217.370], ["M9", 82.393, 220.870], ["M9", 138.393, 63.870], ["M9", 138.393, 69.870], ["M9", 138.393, 75.870], ["M9", 130.393, 63.870], ["M9", 130.393, 69.870], ["M9", 130.393, 75.870], ["M9", 138.393, 163.870], ["M9", 138.393, 169.870], ["M9", 138.393, 175.870], ["M9", 130.393, 163.870], ["M9", 130.393, 169.870], ["M9", 130.393, 175.870]]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_128x64 = 2.0
+
+# MUTANTS
+[[mutants.keep]]
+module = "itp_delay_line"
+reason = "its cell delays are its function, and no RTL run shows them; the stagger steps are measured on the layout's shift-mode clock arrival"
