@@ -53,7 +53,7 @@ set macro_clock_lead 60       ;# SRAM input hold of 50 ps and its derate
 set hold_margin 10
 
 # ROUTING AND FILL
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # LOADING
 proc load_design {database} {
