@@ -8,7 +8,7 @@ SDC_FILES := constraints/func.sdc constraints/budgets.tcl
 FLOW_SDC_FILES := constraints/flow.sdc $(SDC_FILES)
 
 .PHONY: synth floorplan grid scan global detail place report picture macro-views check-layout check-layout-case bump-feeds FORCE
-.PHONY: chains cts groute route final gds stage-reports scan-sim scan-sim-case check-chains check-chains-case
+.PHONY: chains cts groute route final eco gds stage-reports scan-sim scan-sim-case check-chains check-chains-case
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/1_floorplan.odb
 grid: $(FLOW)/2_grid.odb
@@ -24,7 +24,8 @@ cts: $(FLOW)/5_2_cts.odb
 groute: $(FLOW)/5_3_groute.odb
 route: $(FLOW)/5_4_route.odb
 final: $(FLOW)/6_final.odb
-gds: $(FLOW)/6_final.gds
+eco: $(FLOW)/7_eco.odb
+gds: $(FLOW)/7_eco.gds
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -56,6 +57,8 @@ $(STAMPS)/groute: FORCE flow/settings.tcl flow/global_route.tcl $(SDC_FILES) con
 $(STAMPS)/route: FORCE flow/settings.tcl flow/detail_route.tcl $(SDC_FILES) constraints/capture.sdc $(FLOW)/5_3_groute.odb
 	$(stamp)
 $(STAMPS)/final: FORCE flow/settings.tcl flow/final.tcl $(FLOW)/5_4_route.odb
+	$(stamp)
+$(STAMPS)/eco: FORCE flow/settings.tcl flow/eco.tcl $(SDC_FILES) constraints/capture.sdc $(FLOW)/6_final.odb
 	$(stamp)
 $(STAMPS)/report: FORCE flow/settings.tcl flow/report.tcl $(SDC_FILES) constraints/capture.sdc $(FLOW)/5_detail.odb
 	$(stamp)
@@ -103,16 +106,19 @@ $(FLOW)/6_final.odb: $(STAMPS)/final
 	$(PNR_CMD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 	@grep "^router violations" $(LOGS)/6_final.log
 
+$(FLOW)/7_eco.odb: $(STAMPS)/eco
+	$(PNR_CMD) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || (tail -20 $(LOGS)/7_eco.log; exit 1)
+
 # The DEF is written with the database, so the GDS follows the database.
-$(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/gds_merge.py
-	klayout -zz -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ -r flow/gds_merge.py > $(LOGS)/6_final_gds.log 2>&1 || (tail -20 $(LOGS)/6_final_gds.log; exit 1)
-	@grep "^gds:" $(LOGS)/6_final_gds.log
+$(FLOW)/7_eco.gds: $(FLOW)/7_eco.odb flow/gds_merge.py
+	klayout -zz -rd def_file=$(FLOW)/7_eco.def -rd gds_file=$@ -r flow/gds_merge.py > $(LOGS)/7_eco_gds.log 2>&1 || (tail -20 $(LOGS)/7_eco_gds.log; exit 1)
+	@grep "^gds:" $(LOGS)/7_eco_gds.log
 
 # STAGE REPORTS
 # Setup and hold at both corners in the functional mode, and the picture,
 # after the clock tree and after routing.
-stage-reports: $(FLOW)/5_2_cts.odb $(FLOW)/6_final.odb
-	for stage in 5_2_cts 6_final; do \
+stage-reports: $(FLOW)/5_2_cts.odb $(FLOW)/6_final.odb $(FLOW)/7_eco.odb
+	for stage in 5_2_cts 6_final 7_eco; do \
 	    STAGE=$$stage $(PNR_CMD) flow/timing_report.tcl > $(LOGS)/report_$$stage.log 2>&1 || { tail -20 $(LOGS)/report_$$stage.log; exit 1; }; \
 	    sed -n "1,/^$$/p" $(FLOW)/reports/$${stage}_func_corners.rpt; \
 	    STAGE=$$stage $(VIEW_CMD) flow/picture.tcl > $(LOGS)/picture_$$stage.log 2>&1 || { tail -20 $(LOGS)/picture_$$stage.log; exit 1; }; \
@@ -147,9 +153,9 @@ $(FLOW)/sim/cells.v: $(CELL_LIBS)
 	@mkdir -p $(dir $@)
 	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
-SCAN_NETLIST ?= $(FLOW)/6_final.v
+SCAN_NETLIST ?= $(FLOW)/7_eco.v
 
-$(FLOW)/6_final.v: $(FLOW)/6_final.odb
+$(FLOW)/7_eco.v: $(FLOW)/7_eco.odb
 
 $(FLOW)/5_1_chains.v: $(FLOW)/5_1_chains.odb flow/netlist.tcl
 	STAGE=5_1_chains $(PNR_CMD) flow/netlist.tcl > $(LOGS)/5_1_chains_netlist.log 2>&1 || (tail -20 $(LOGS)/5_1_chains_netlist.log; exit 1)

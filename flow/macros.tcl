@@ -48,7 +48,9 @@ set cache_width [micron [[[lindex $pde 0] getMaster] getWidth]]
 set cache_height [micron [[[lindex $pde 0] getMaster] getHeight]]
 # Macros sit on the 2.16 um pitch where rows and M4 tracks meet: their M4 pins
 # are then on track, and the router finds an access point on every one.
-set cache_step [expr {ceil($cache_height / $macro_pitch) * $macro_pitch}]
+# Stacked PDE-level macros keep one pitch apart: abutted, the lowest M4 pin of
+# each macro had no way out past the macro below (six router markers).
+set cache_step [expr {ceil($cache_height / $macro_pitch) * $macro_pitch + $macro_pitch}]
 set pde_width [expr {2 * $cache_width + $pde_channel}]
 set pde_bottom [expr {$core_y1 - 4 * $cache_step}]
 # The canyon is centred a little east of the middle, which leaves the

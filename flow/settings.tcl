@@ -51,6 +51,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set macro_clock_lead 60       ;# SRAM input hold of 50 ps and its derate
 set hold_margin 10
+set eco_hold_margin 15        ;# the routed repair keeps more in hand for sign-off's own extraction
 
 # ROUTING AND FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -87,9 +87,10 @@ foreach inst $macros {
 result macros/pins_face_channel [expr {![llength $bad]}] [join $bad ", "]
 
 # KEEP-OUTS
-# Two macros or a macro and the core edge either abut (less than a row
-# apart) or leave at least the least channel between them.
-proc gap_ok {gap} { expr {$gap < 0.27 || $gap >= $::macro_gap - 1e-6} }
+# Two macros or a macro and the core edge either stand so close that their
+# halos cover the gap, so no row there holds a cell, or leave at least the
+# least channel between them.
+proc gap_ok {gap} { expr {$gap <= 2 * $::macro_halo + 1e-6 || $gap >= $::macro_gap - 1e-6} }
 set bad {}
 foreach inst $macros {
     set box [$inst getBBox]

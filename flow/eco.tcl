@@ -1,0 +1,35 @@
+source flow/settings.tcl
+load_corners $build/6_final.odb
+set ::clock_tree_built 1
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode capture constraints/capture.sdc
+define_scene capture_slow -mode capture -liberty $slow_libs
+define_scene capture_fast -mode capture -liberty $fast_libs
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+file mkdir $build/reports
+
+# EXTRACTED TIMING
+# The routed wires are extracted before any edit, so the hold repair sees the
+# delays that estimates missed (138 ends at SS, 162 at FF in the first routed run).
+remove_fillers
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# HOLD REPAIR
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# ROUTE THE CHANGED NETS
+detailed_route -spread_off_track -output_drc $build/reports/7_eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage 7_eco
+write_verilog $build/7_eco.v
