@@ -11,6 +11,7 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 2   first placement     detailed place +17.0    0         --      --       --    34,341 die   02_first_placement.rst
 3   chains and tree     global route   +8.7     0         +9.3 FF 0        --    12,688 cells 03_chains_tree_route.rst
 4   detailed route      failed         --       --        --      0        --    --           03_chains_tree_route.rst
+5   first routed layout GDS            +82.9    0         -26.7   0        6     33,844 die   04_first_route.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 # MODES
 [[mode]]
@@ -57,3 +57,37 @@ macro_mw.fakeram7_128x64 = 2.0
 [[mutants.keep]]
 module = "itp_delay_line"
 reason = "its cell delays are its function, and no RTL run shows them; the stagger steps are measured on the layout's shift-mode clock arrival"
+
+# CROSSINGS
+# The four-phase handshakes of the registers and the MBIST start and done
+# levels each cross through a two-stage synchronizer whose synchronous clear
+# is its own domain's synchronized reset.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req", "u_regs.snap_req", "u_regs.cfg_ack", "u_regs.cfg_fresh", "u_regs.snap_ack", "u_tap.mbist_start", "u_mbist.mbist_done"]
+gated_by = ["u_clock_reset.core_rst", "u_clock_reset.fab_rst"]
+reason = "request and acknowledge levels of the four-phase handshakes, the MBIST start level from the TAP and the done level back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_send"]
+to = ["u_regs.cfg_conf_thresh", "u_regs.cfg_delta_en", "u_regs.cfg_depth_limit", "u_regs.cfg_la_limit", "u_regs.cfg_learn_en", "u_regs.cfg_lookahead_en"]
+reason = "configuration held in the fabric domain until acknowledged; the core loads it when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.count_snap"]
+to = ["u_regs.count_fab"]
+reason = "counter snapshot held in the core domain until acknowledged; the fabric loads it when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_fail_all"]
+to = ["u_tap.dr_shift"]
+reason = "fail bits stay fixed while done is high; the TAP captures them only once its synchronized done is high"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch after each scan input, transparent while the undelayed core clock is low, so that the first G3 flop of each chain never captures a bit a cycle early"
