@@ -258,7 +258,8 @@ touches its entry in the tree. The PDE-level cache has 128 sets of 4 ways,
 indexed by VA[27:21]. Each way is a tag macro and a pointer macro, with valid bits
 and tree pseudo-LRU in flops. Its single port serves lookups first, the ASID sweep
 second and fills last, and a PDE-level fill reads its set before it writes, so it
-lands on a matching way instead of making a second copy. Every cached pointer
+lands on a matching way instead of making a second copy, else on the lowest free
+way, else on the pseudo-LRU victim. Every cached pointer
 carries the permissions combined over the levels above it. A walk that misses
 every walk cache costs five L2 reads, and one that hits the PDE level costs one
 (EveryWalk's a Hit: Making Page Walks Single-Access Cache Hits, paper summary, on
@@ -1130,13 +1131,18 @@ document and ``interface.rst``. Its runs are selected with ``+test=<name>``.
    * - ``basic``
      - hits and misses at every walk level, 4 KB, 2 MB and 1 GB leaves, faults,
        A = 0 leaves, combined permissions, out-of-order responses, requests of
-       another ASID
+       another ASID, results held in every walker, round-robin L2 reads among
+       demand walkers, PML4E- and PDPTE-level replacement, and PDE-level
+       pseudo-LRU in all 128 sets
    * - ``review``
-     - the directed cases of the review findings R1 to R5 and R7
+     - the directed cases of the review findings R1 to R5 and R7, a 2 MB fill
+       hit at each of the 16 fill-buffer positions, and the prefetch-TLB way
+       choice in all 256 way-0 sets
    * - ``inval``
      - every kind of invalidation, global entries, invalidate-by-VA with a 1 GB
        translation present, stale demand walks that restart, also across a
-       context switch
+       context switch, and the PDE-level valid bits of every set and way against
+       each kind, with ASID sweeps beside the other ASID's entries
    * - ``scanner``
      - FTQ beats, page crossings, two addresses on one page, the recent-page
        filter, redirects against queued and in-flight lookahead walks
@@ -1160,6 +1166,14 @@ document and ``interface.rst``. Its runs are selected with ``+test=<name>``.
        context switches, redirects, invalidations and remaps
    * - ``workload``
      - the sustained workload above
+   * - ``capture``
+     - capture mode (``test_mode`` high, ``scan_en`` low), with walks, hits,
+       registers and a core reset as in functional mode
+
+The walk-cache checks count the L2 reads of each walk, one walk at a time, against
+a reference of the three levels. The specification leaves open which free way a
+PDE-level fill takes, so the reference keeps every state that the reads seen so far
+allow.
 
 Every testbench run also runs on RTL in the simulator's four-state mode (make
 sim-four-state), where a control output that stays unknown after reset fails the

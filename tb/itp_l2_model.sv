@@ -62,6 +62,8 @@ module itp_l2_model
   merge_t      merge_log[$];
   int unsigned reads_dropped = 0;
   bit [15:0]   id_busy = '0;
+  bit [3:0]    id_log[$];       // walker of every accepted read, in order
+  bit [45:0]   line_log[$];
 
   // FLUSH STATE
   int          flush_state = 0;
@@ -139,6 +141,8 @@ module itp_l2_model
       read.due = cycle + $urandom_range(latency_max, latency_min);
       pending.push_back(read);
       reads_total++;
+      id_log.push_back(l2_req_id);
+      line_log.push_back(l2_req_addr);
       if (reads_of.exists(longint'(l2_req_addr)))
         reads_of[longint'(l2_req_addr)]++;
       else

@@ -193,4 +193,208 @@ package itp_ref_model;
     endfunction
   endclass
 
+  // WALK-CACHE CAM
+  // Sixteen entries and a tree pseudo-LRU in heap order. A node bit of 1 sends the victim to the
+  // upper half below it, and a touch turns every node on its path away from the touched entry.
+  class cam_model;
+    bit        valid [16];
+    bit [11:0] asid [16];
+    bit [26:0] tag [16];
+    bit [14:0] tree;
+
+    function int find(bit [11:0] key_asid, bit [26:0] key_tag);
+      for (int e = 0; e < 16; e++)
+        if (valid[e] && asid[e] == key_asid && tag[e] == key_tag)
+          return e;
+      return -1;
+    endfunction
+
+    function void touch(int entry);
+      for (int level = 0; level < 4; level++)
+        tree[(1 << level) - 1 + (entry >> (4 - level))] = !entry[3 - level];
+    endfunction
+
+    function int victim();
+      int node = 0;
+      for (int level = 0; level < 4; level++)
+        node = 2 * node + 1 + int'(tree[node]);
+      return node - 15;
+    endfunction
+
+    function bit lookup(bit [11:0] key_asid, bit [26:0] key_tag);
+      int entry = find(key_asid, key_tag);
+      if (entry >= 0)
+        touch(entry);
+      return entry >= 0;
+    endfunction
+
+    function void fill(bit [11:0] key_asid, bit [26:0] key_tag);
+      int entry = find(key_asid, key_tag);
+      for (int e = 0; e < 16 && entry < 0; e++)
+        if (!valid[e])
+          entry = e;
+      if (entry < 0)
+        entry = victim();
+      valid[entry] = 1'b1;
+      asid[entry] = key_asid;
+      tag[entry] = key_tag;
+      touch(entry);
+    endfunction
+
+    function void flush(bit by_asid, bit [11:0] flush_asid);
+      for (int e = 0; e < 16; e++)
+        if (!by_asid || asid[e] == flush_asid)
+          valid[e] = 1'b0;
+    endfunction
+  endclass
+
+  // PDE-LEVEL SET
+  // A set keeps every state that the reads seen so far allow, so that a fill the walk cache may
+  // drop stays open until a read settles it. Tree bit 0 is the root and bits 1 and 2 the pairs,
+  // and a 1 points at the upper way.
+  typedef struct packed {
+    bit [2:0]       tree;
+    bit [3:0]       valid;
+    bit [3:0][40:0] tag;     // {ASID, VA[56:28]}
+  } pde_state_t;
+
+  class pde_set_model;
+    pde_state_t states[$];
+
+    function new();
+      pde_state_t empty = '0;
+      states.push_back(empty);
+    endfunction
+
+    static function int way_of(pde_state_t state, bit [40:0] key);
+      for (int w = 0; w < 4; w++)
+        if (state.valid[w] && state.tag[w] == key)
+          return w;
+      return -1;
+    endfunction
+
+    static function pde_state_t written(pde_state_t state, int way, bit [40:0] key, bit fill);
+      if (fill) begin
+        state.valid[way] = 1'b1;
+        state.tag[way] = key;
+      end
+      state.tree[0] = !way[1];
+      state.tree[1 + way[1]] = !way[0];
+      return state;
+    endfunction
+
+    static function void add(ref pde_state_t list[$], input pde_state_t state);
+      foreach (list[i])
+        if (list[i] == state)
+          return;
+      list.push_back(state);
+    endfunction
+
+    // 0 when every state misses, 1 when every state hits, 2 when they differ
+    function int hit_kind(bit [40:0] key);
+      int hits = 0;
+      foreach (states[i])
+        if (way_of(states[i], key) >= 0)
+          hits++;
+      return (hits == 0) ? 0 : (hits == states.size()) ? 1 : 2;
+    endfunction
+
+    // Keeps the states that agree with the lookup, touching the way that hit.
+    function void observe(bit [40:0] key, bit hit);
+      pde_state_t kept[$];
+      foreach (states[i]) begin
+        int way = way_of(states[i], key);
+        if ((way >= 0) == hit)
+          add(kept, hit ? written(states[i], way, key, 1'b0) : states[i]);
+      end
+      states = kept;
+    endfunction
+
+    // A fill lands on a matching way, else on the lowest free way, else on the tree's victim.
+    function void fill(bit [40:0] key);
+      pde_state_t next[$];
+      foreach (states[i]) begin
+        int way = way_of(states[i], key);
+        if (way < 0 && states[i].valid != 4'hF) begin
+          for (int w = 3; w >= 0; w--)
+            if (!states[i].valid[w])
+              way = w;
+          add(next, written(states[i], way, key, 1'b1));
+        end else begin
+          if (way < 0)
+            way = states[i].tree[0] ? (states[i].tree[2] ? 3 : 2) : (states[i].tree[1] ? 1 : 0);
+          add(next, written(states[i], way, key, 1'b1));
+        end
+      end
+      states = next;
+    endfunction
+
+    function void clear(bit by_asid, bit [11:0] asid);
+      pde_state_t next[$];
+      foreach (states[i]) begin
+        pde_state_t state = states[i];
+        for (int w = 0; w < 4; w++)
+          if (!by_asid || state.tag[w][40:29] == asid) begin
+            state.valid[w] = 1'b0;
+            state.tag[w] = '0;
+          end
+        add(next, state);
+      end
+      states = next;
+    endfunction
+  endclass
+
+  // WALK CACHES
+  // L2 reads of one walk at a time: one on a PDE-level hit, else two, three or five as the PDPTE-
+  // and PML4E-level caches hit. Every lookup touches the CAM entries it hits.
+  class walk_cache_model;
+    cam_model     pml4e;
+    cam_model     pdpte;
+    pde_set_model pde [128];
+
+    function new();
+      pml4e = new();
+      pdpte = new();
+      foreach (pde[s])
+        pde[s] = new();
+    endfunction
+
+    // An empty string when the reads are allowed, else what was expected.
+    function string walked(bit [11:0] asid, bit [44:0] vpn, int unsigned reads);
+      bit [26:0] tag4 = 27'(vpn[44:27]);
+      bit [26:0] tag3 = vpn[44:18];
+      bit [40:0] tag2 = {asid, vpn[44:16]};
+      int        set = int'(vpn[15:9]);
+      bit        hit4 = pml4e.lookup(asid, tag4);
+      bit        hit3 = pdpte.lookup(asid, tag3);
+      int        miss_reads = hit3 ? 2 : hit4 ? 3 : 5;
+      int        kind = pde[set].hit_kind(tag2);
+      if ((reads == 1 && kind != 0) || (reads == miss_reads && kind != 1)) begin
+        pde[set].observe(tag2, reads == 1);
+        if (reads != 1) begin
+          if (!hit3 && !hit4)
+            pml4e.fill(asid, tag4);
+          if (!hit3)
+            pdpte.fill(asid, tag3);
+          pde[set].fill(tag2);
+        end
+        return "";
+      end
+      return $sformatf("saw %0d L2 reads, expected %s", reads,
+                       (kind == 1) ? "1" : (kind == 0) ? $sformatf("%0d", miss_reads) : $sformatf("1 or %0d", miss_reads));
+    endfunction
+
+    function void invalidated(bit [1:0] kind, bit [11:0] asid);
+      bit by_asid = kind == 2'd1;
+      pml4e.flush(by_asid, asid);
+      pdpte.flush(by_asid, asid);
+      foreach (pde[s])
+        pde[s].clear(by_asid, asid);
+    endfunction
+
+    function bit holds(bit [11:0] asid, bit [44:0] vpn);
+      return pde[int'(vpn[15:9])].hit_kind({asid, vpn[44:16]}) == 1;
+    endfunction
+  endclass
+
 endpackage

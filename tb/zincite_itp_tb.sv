@@ -214,8 +214,10 @@ module zincite_itp_tb;
     .tdo (tdo)
   );
 
-  page_memory memory;
-  ref_model   model;
+  page_memory      memory;
+  ref_model        model;
+  walk_cache_model caches;
+  int unsigned     region_uses [bit [47:0]];   // walks so far in each {ASID, 2 MB region}
 
   // ADDRESS PLAN
   localparam bit [11:0] ASID_A = 12'h005;
@@ -482,6 +484,7 @@ module zincite_itp_tb;
   bit [44:0]   cold_pages[$];
   int unsigned cold_next = 0;
   bit          side_traffic_on = 1'b0;
+  bit          buffer_stream_on = 1'b0;
 
   function automatic offer_t workload_next();
     offer_t item;
@@ -998,6 +1001,10 @@ module zincite_itp_tb;
       drain("responses held back");
 
       pde_replacement();
+      held_results();
+      read_order();
+      cam_replacement();
+      pde_lru();
     endtask
 
     // PDE-level pseudo-LRU: the entry used last is never the next victim. Each set takes four
@@ -1090,6 +1097,8 @@ module zincite_itp_tb;
       send_context(ASID_C, root_a);
       fill_buffer_burst(ASID_C);
       send_context(ASID_A, root_a);
+      fill_buffer_positions();
+      way_choice();
     endtask
 
     // R1: two ASIDs map one VA to different PPNs, with a context switch while a walk of the
@@ -1458,6 +1467,7 @@ module zincite_itp_tb;
       send_context(ASID_A, root_a);
 
       walk_cache_reads();
+      pde_invalidation();
     endtask
 
     static task automatic wait_sweep();
@@ -2472,6 +2482,353 @@ module zincite_itp_tb;
                u_l2.merge_log.size(), u_l2.reads_total);
     endtask
 
+    // WALK-CACHE REFERENCE
+    // Each walk runs alone and in a 4 KB page of its own, so the prefetch TLB misses and the walk
+    // caches see its lookup and its fills in order.
+    static task automatic cached_walk(bit [11:0] asid, bit [35:0] region, string what);
+      bit [44:0]   vpn;
+      xlate_t      result;
+      int unsigned latency;
+      int unsigned prior;
+      int unsigned uses;
+      string       wrong;
+      uses = region_uses.exists({asid, region}) ? region_uses[{asid, region}] : 0;
+      region_uses[{asid, region}] = uses + 1;
+      vpn = {region, 9'(8 * uses + uses / 64)};
+      map4k(asid, vpn);
+      prior = u_l2.reads_total;
+      ask(asid, vpn, result, latency);
+      wrong = caches.walked(asid, vpn, u_l2.reads_total - prior);
+      if (wrong != "")
+        bench_fail($sformatf("%s, ASID %h page %h: %s", what, asid, vpn, wrong));
+    endtask
+
+    static task automatic cached_invalidate(bit [1:0] kind, bit [11:0] asid);
+      invalidate(kind, vpn_at(26, 5, 5, 5, 5), asid);
+      if (kind == INV_ASID)
+        wait_sweep();
+      caches.invalidated(kind, asid);
+    endtask
+
+    static task automatic cached_context(bit [11:0] asid);
+      send_context(asid, root_for(asid));
+    endtask
+
+    static task automatic fast_l2(int unsigned latency);
+      u_l2.latency_min = latency;
+      u_l2.latency_max = latency;
+    endtask
+
+    // Tag t of PDE-level set s: VA[30:28] carries t, so tags 0 to 3 share one PDPTE-level entry.
+    static function automatic bit [35:0] pde_region(int tag, int set);
+      return {9'd26, 9'd0, 9'(tag / 4), 2'(tag % 4), 7'(set)};
+    endfunction
+
+    // The k-th of the four tags in the touch order of set s, one of 24 orders.
+    static function automatic int touch_order(int set, int k);
+      int left[$] = '{0, 1, 2, 3};
+      int order[$];
+      int code = set % 24;
+      for (int i = 0; i < 4; i++) begin
+        int step = (i == 0) ? 6 : (i == 1) ? 2 : 1;
+        int pick = (code / step) % (4 - i);
+        order.push_back(left[pick]);
+        left.delete(pick);
+      end
+      return order[k];
+    endfunction
+
+    // PDE-level pseudo-LRU in every set: four tags fill the set, hit in an order of the set's own,
+    // two more tags take the victims, and six probes find what each set kept. The probes start with
+    // the two new tags, because a fill that did not touch the tree would make its own tag the next
+    // victim.
+    static task automatic pde_lru();
+      fast_l2(2);
+      cached_invalidate(INV_ALL, '0);
+      for (int tag = 0; tag < 4; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), $sformatf("PDE-level fill, set %0d", set));
+      for (int k = 0; k < 4; k++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(touch_order(set, k), set), $sformatf("PDE-level touch, set %0d", set));
+      for (int tag = 4; tag < 6; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), $sformatf("PDE-level victim, set %0d", set));
+      for (int k = 0; k < 6; k++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region((k < 2) ? 4 + k : (set + k) % 4, set),
+                      $sformatf("PDE-level probe, set %0d", set));
+      fast_l2(20);
+    endtask
+
+    // PDE-level valid bits in every set and way against each kind of invalidation. After an
+    // invalidation of all every way is probed, and each ASID sweep finds two ways per set of its
+    // own ASID and two of the other.
+    static task automatic pde_invalidation();
+      fast_l2(2);
+      cached_invalidate(INV_ALL, '0);
+      for (int tag = 0; tag < 4; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), "PDE-level fill");
+      cached_invalidate(INV_ALL, '0);
+      for (int tag = 0; tag < 4; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), "PDE-level probe after an invalidation of all");
+      cached_invalidate(INV_VA, '0);
+      for (int tag = 0; tag < 2; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), "PDE-level probe after an invalidation by VA");
+
+      cached_context(ASID_B);
+      for (int tag = 0; tag < 2; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_B, pde_region(tag, set), "PDE-level fill of the other ASID");
+      for (int round = 0; round < 2; round++) begin
+        bit [11:0] swept = (round == 0) ? ASID_B : ASID_A;
+        bit [11:0] kept = (round == 0) ? ASID_A : ASID_B;
+        cached_context(kept);
+        cached_invalidate(INV_ASID, swept);
+        for (int tag = 0; tag < 2; tag++)
+          for (int set = 0; set < 128; set++)
+            cached_walk(kept, pde_region(tag, set), $sformatf("PDE-level entry kept by the sweep of ASID %h", swept));
+        cached_context(swept);
+        for (int tag = 0; tag < 2; tag++)
+          for (int set = 0; set < 128; set++)
+            cached_walk(swept, pde_region(tag, set), $sformatf("PDE-level entry after the sweep of ASID %h", swept));
+      end
+      cached_context(ASID_A);
+      fast_l2(20);
+    endtask
+
+    // PML4E- and PDPTE-level replacement: 20 PML4E-level and 40 PDPTE-level tags in random order,
+    // each walk in a 2 MB region of its own, so that the read counts show every victim.
+    static task automatic cam_replacement();
+      fast_l2(2);
+      cached_invalidate(INV_ALL, '0);
+      for (int n = 0; n < 320; n++)
+        cached_walk(ASID_A, {9'd30, 9'($urandom_range(19, 0)), 9'($urandom_range(1, 0)), 9'(n)}, "CAM replacement");
+      fast_l2(20);
+    endtask
+
+    // L2 read order among demand walkers. Six walks from the root wait with the read port closed,
+    // and each time their reads leave round-robin. Between rounds the lines of three chosen walkers
+    // return one at a time, so that their reads take the stages in front of the arbiter in that
+    // order, and then the other three return together. How many reads those stages hold is left
+    // open: the reads leave as some of the chosen walkers in order, and then round-robin after the
+    // last of them.
+    static function automatic bit round_robin(bit [3:0] order[$], int arrival[$]);
+      for (int held = 1; held <= arrival.size() && held <= order.size(); held++) begin
+        bit [NUM_WALKERS-1:0] left = '1;
+        int                   last = order[held - 1];
+        bit                   agree = 1'b1;
+        if (order[held - 1] != arrival[held - 1])
+          return 1'b0;
+        for (int i = 0; i < held; i++)
+          left[order[i]] = 1'b0;
+        for (int i = held; i < order.size() && agree; i++) begin
+          int next = -1;
+          for (int step = 1; step <= NUM_WALKERS && next < 0; step++)
+            if (left[(last + step) % NUM_WALKERS])
+              next = (last + step) % NUM_WALKERS;
+          agree = order[i] == next;
+          left[order[i]] = 1'b0;
+          last = order[i];
+        end
+        if (agree && order.size() == NUM_WALKERS)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    static task automatic read_order();
+      bit [44:0] page[6];
+      int        chosen[4][3] = '{'{0, 1, 4}, '{5, 0, 2}, '{3, 4, 1}, '{2, 5, 3}};
+      fast_l2(4);
+      for (int i = 0; i < 6; i++) begin
+        page[i] = vpn_at(40 + 8 * i, 1, 0, 0, 0);
+        map4k(ASID_A, page[i]);
+      end
+      u_l2.req_ready_pct = 0;
+      u_l2.hold_all = 1'b1;
+      for (int i = 0; i < 6; i++)
+        offer(ASID_A, page[i]);
+      wait_cycles(60);
+      for (int round = 0; round < 5; round++) begin
+        int       start = u_l2.id_log.size();
+        int       waited = 0;
+        bit [3:0] order[$];
+        int       arrival[$];
+        u_l2.req_ready_pct = 100;
+        while (u_l2.id_log.size() < start + 6 && waited < 200) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        u_l2.req_ready_pct = 0;
+        for (int k = start; k < u_l2.id_log.size(); k++)
+          order.push_back(u_l2.id_log[k]);
+        if (round == 0)
+          arrival.push_back(order[0]);
+        else
+          for (int i = 0; i < 3; i++)
+            arrival.push_back(chosen[round - 1][i]);
+        if (!round_robin(order, arrival))
+          bench_fail($sformatf("read order, round %0d: walkers %p, not round-robin after the first of %p", round,
+                               order, arrival));
+        if (round == 4)
+          break;
+        for (int i = 0; i < 3; i++) begin
+          u_l2.hold_lines.delete();
+          for (int k = start; k < start + 6; k++)
+            if (!(u_l2.id_log[k] inside {chosen[round][0], chosen[round][1], chosen[round][2]})
+                || (i < 2 && u_l2.id_log[k] == chosen[round][2]) || (i < 1 && u_l2.id_log[k] == chosen[round][1]))
+              u_l2.hold_lines.push_back(u_l2.line_log[k]);
+          u_l2.hold_all = 1'b0;
+          wait_cycles(20);
+        end
+        u_l2.hold_lines.delete();
+        wait_cycles(40);
+        u_l2.hold_all = 1'b1;
+      end
+      u_l2.hold_all = 1'b0;
+      u_l2.req_ready_pct = 100;
+      drain("read order");
+      fast_l2(20);
+    endtask
+
+    // Results held in the walkers keep their own size. Five 2 MB walks and one 4 KB walk finish
+    // while hits held back take every response slot, and the 4 KB leaf line arrives last. The 4 KB
+    // walk goes first in one round and last in the other.
+    static task automatic held_results();
+      bit [44:0] hot = vpn_at(24, 0, 0, 1, 0);
+      fast_l2(4);
+      map4k(ASID_A, hot);
+      expect_walk(ASID_A, hot, -1, "warm a page for held results");
+      for (int round = 0; round < 2; round++) begin
+        bit [44:0] page = vpn_at(24, 0, 0, 1, 8 * round + 1);
+        bit [44:0] big[5];
+        bit [51:0] leaf;
+        map4k(ASID_A, page);
+        leaf = memory.entry_of(root_a, page, 1);
+        for (int i = 0; i < 5; i++) begin
+          big[i] = vpn_at(24, 0, 0, 8 + 5 * round + i, 0);
+          map2m(ASID_A, big[i]);
+        end
+        u_l2.hold_lines.push_back(leaf[51:6]);
+        rsp_ready_pct = 0;
+        if (round == 0)
+          offer(ASID_A, page);
+        for (int i = 0; i < 5; i++)
+          offer(ASID_A, big[i]);
+        if (round == 1)
+          offer(ASID_A, page);
+        for (int i = 0; i < 12; i++)
+          offer(ASID_A, hot);
+        wait_cycles(80);
+        u_l2.hold_lines.delete();
+        wait_cycles(40);
+        rsp_ready_pct = 100;
+        drain("held results");
+      end
+      fast_l2(20);
+    endtask
+
+    // A 2 MB fill answers with its size from every fill-buffer position. Hits on warm pages in
+    // every cycle keep the macros busy, so the buffer does not drain, and a request of another ASID
+    // every fourth cycle leaves the response port a free cycle for the walk answers. The walks run
+    // one at a time, so each position has exactly the fills before it.
+    static task automatic fill_buffer_positions();
+      bit [44:0] hot[4];
+      fast_l2(4);
+      for (int i = 0; i < 4; i++) begin
+        hot[i] = vpn_at(29, 0, 0, 2, 2 * i);
+        map4k(ASID_A, hot[i]);
+        expect_walk(ASID_A, hot[i], -1, "warm a page for the fill-buffer positions");
+      end
+      expect_walk(ASID_A, vpn_at(29, 0, 0, 1, 511), -1, "warm a region for the fill-buffer positions");
+      wait_cycles(40);
+      for (int position = 0; position < 16; position++) begin
+        bit [44:0]   big = vpn_at(29, 1, 0, position, 0);
+        bit [44:0]   probe = big + 45'(3 + position);
+        int unsigned reads;
+        map2m(ASID_A, big);
+        wait_cycles(40);
+        buffer_stream_on = 1'b1;
+        fork
+          buffer_stream(hot);
+        join_none
+        wait_cycles(8);
+        for (int k = 0; k <= position; k++) begin
+          bit [44:0] page = (k == position) ? big : vpn_at(29, 0, 0, 1, 16 * position + k);
+          if (k < position)
+            map4k(ASID_A, page);
+          offer(ASID_A, page);
+          wait_answer(ASID_A, page);
+        end
+        reads = u_l2.reads_total;
+        offer(ASID_A, probe);
+        wait_answer(ASID_A, probe);
+        buffer_stream_on = 1'b0;
+        drain("fill-buffer positions");
+        if (u_l2.reads_total != reads)
+          bench_fail($sformatf("2 MB page at fill-buffer position %0d: a request inside it read the L2", position));
+      end
+      fast_l2(20);
+    endtask
+
+    static task automatic wait_answer(bit [11:0] asid, bit [44:0] vpn);
+      int waited = 0;
+      while (u_scoreboard.responses(asid, vpn) == 0 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        bench_fail($sformatf("no response for asid %h vpn %h", asid, vpn));
+    endtask
+
+    static task automatic buffer_stream(bit [44:0] hot[4]);
+      int n = 0;
+      while (buffer_stream_on) begin
+        while (offers.size() < 2) begin
+          if (n % 4 == 3)
+            offer(ASID_STRANGER, vpn_at(29, 3, 0, 0, n % 64));
+          else
+            offer(ASID_A, hot[n % 4]);
+          n++;
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Prefetch-TLB way choice in every way-0 set. A 4 KB page takes way 0 while its slot there is
+    // free, and a second page of the same way-0 set takes way 1 while its slot there is free, so
+    // both stay. The pair differs in VA[20] and shares its way-1 set, which no other pair uses.
+    static task automatic way_choice();
+      fast_l2(4);
+      invalidate(INV_ALL, '0, '0);
+      for (int half = 0; half < 2; half++) begin
+        for (int set = 0; set < 256; set++) begin
+          bit [44:0] page = vpn_at(31, 0, 0, set, 256 * half + set);
+          map4k(ASID_A, page);
+          offer(ASID_A, page);
+          if (set % 6 == 5)
+            drain("way choice");
+        end
+        drain("way choice");
+        wait_cycles(40);
+      end
+      begin
+        int unsigned reads = u_l2.reads_total;
+        for (int half = 0; half < 2; half++)
+          for (int set = 0; set < 256; set++)
+            offer(ASID_A, vpn_at(31, 0, 0, set, 256 * half + set));
+        drain("way choice hits");
+        if (u_l2.reads_total != reads)
+          bench_fail($sformatf("way choice: %0d of 512 pages that both ways could hold were walked again",
+                               u_l2.reads_total - reads));
+      end
+      fast_l2(20);
+    endtask
+
     // Capture mode (test_mode high, scan_en low): the reset pins act without synchronizers and the
     // registers run on core_clk. Walks, hits, registers and a core reset behave as in func mode.
     static task automatic test_capture();
@@ -2618,6 +2975,7 @@ module zincite_itp_tb;
   initial begin
     memory = new();
     model = new(memory);
+    caches = new();
     u_l2.memory = memory;
     u_scoreboard.model = model;
     root_a = memory.alloc_table();
@@ -2656,7 +3014,7 @@ module zincite_itp_tb;
 
   // WATCHDOG
   initial begin
-    #60us;
+    #200us;
     $display("BENCH FAIL watchdog: %s still running at %0t", test_name, $time);
     $finish;
   end
