@@ -24,6 +24,18 @@ read_spef -corner fast $build/7_eco_routed.spef
 # HOLD REPAIR
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# LOCKUP LATCH INPUTS
+# The repair leaves the lockup latches short of hold (RSZ-0064, -55 ps at SS):
+# their data comes straight from scan_in while their clock comes about 270 ps
+# down the tree. Two delay cells ahead of each latch close it at both corners.
+foreach latch [get_cells scan_lockup_*] {
+    set name [get_full_name $latch]
+    foreach step {1 2} {
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $name/D] \
+            -buffer_name ${name}_hold$step -net_name ${name}_hold$step
+    }
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
