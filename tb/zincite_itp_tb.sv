@@ -1003,8 +1003,10 @@ module zincite_itp_tb;
       pde_replacement();
       held_results();
       read_order();
+      last_free_walker();
       cam_replacement();
       pde_lru();
+      pde_victims();
     endtask
 
     // PDE-level pseudo-LRU: the entry used last is never the next victim. Each set takes four
@@ -2561,6 +2563,30 @@ module zincite_itp_tb;
       fast_l2(20);
     endtask
 
+    // PDE-level victims at ways 0 and 2 in every set, so that each tree bit is consulted at 0 and
+    // the root at both values. Sets 16 apart take their first victim in opposite halves: the fill
+    // order leaves way 0 first, and a hit on ways 0 and 1 leaves way 2 first where VA[25] is set.
+    // The probes find the two new tags and the two old ones that must stay.
+    static task automatic pde_victims();
+      int kept[4] = '{6, 7, 1, 3};
+      fast_l2(2);
+      cached_invalidate(INV_ALL, '0);
+      for (int tag = 0; tag < 4; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), $sformatf("PDE-level fill, set %0d", set));
+      for (int tag = 0; tag < 2; tag++)
+        for (int set = 16; set < 128; set++)
+          if (set % 32 >= 16)
+            cached_walk(ASID_A, pde_region(tag, set), $sformatf("PDE-level touch, set %0d", set));
+      for (int tag = 6; tag < 8; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), $sformatf("PDE-level victim, set %0d", set));
+      for (int k = 0; k < 4; k++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(kept[k], set), $sformatf("PDE-level probe of the kept tags, set %0d", set));
+      fast_l2(20);
+    endtask
+
     // PDE-level valid bits in every set and way against each kind of invalidation. After an
     // invalidation of all every way is probed, and each ASID sweep finds two ways per set of its
     // own ASID and two of the other.
@@ -2692,6 +2718,73 @@ module zincite_itp_tb;
       u_l2.hold_all = 1'b0;
       u_l2.req_ready_pct = 100;
       drain("read order");
+      fast_l2(20);
+    endtask
+
+    // A demand starts on the one free walker. Six demands take every walker, five of their leaf
+    // lines are held in the L2, and once the walk of the sixth has answered, a new demand must
+    // read its leaf line while the five are still held. Each walker in turn is the free one.
+    static task automatic last_free_walker();
+      bit [44:0] warm = vpn_at(42, 2, 0, 0, 511);
+      fast_l2(4);
+      map4k(ASID_A, warm);
+      expect_walk(ASID_A, warm, -1, "warm a region for the last free walker");
+      for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+        bit [44:0] page[7];
+        bit [44:0] finished;
+        int        start = u_l2.id_log.size();
+        int        waited = 0;
+        bit        found = 1'b0;
+        for (int i = 0; i < 7; i++) begin
+          page[i] = vpn_at(42, 2, 0, 0, 8 * (7 * walker + i));
+          map4k(ASID_A, page[i]);
+        end
+
+        // every walker reads a leaf line
+        u_l2.hold_all = 1'b1;
+        for (int i = 0; i < 6; i++)
+          offer(ASID_A, page[i]);
+        while (u_l2.id_log.size() < start + 6 && waited < 200) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (u_l2.id_log.size() < start + 6) begin
+          bench_fail($sformatf("last free walker %0d: %0d of 6 demands read the L2", walker,
+                               u_l2.id_log.size() - start));
+          u_l2.hold_all = 1'b0;
+          drain("last free walker");
+          continue;
+        end
+
+        // release one walker
+        for (int k = start; k < start + 6; k++)
+          if (u_l2.id_log[k] == walker) begin
+            found = 1'b1;
+            for (int i = 0; i < 6; i++)
+              if (leaf_of(ASID_A, page[i]) == u_l2.line_log[k])
+                finished = page[i];
+          end else begin
+            u_l2.hold_lines.push_back(u_l2.line_log[k]);
+          end
+        if (!found)
+          bench_fail($sformatf("last free walker: no read of walker %0d among six demands", walker));
+        u_l2.hold_all = 1'b0;
+        wait_answer(ASID_A, finished);
+        wait_cycles(16);
+
+        // a new demand on that walker alone
+        start = u_l2.id_log.size();
+        waited = 0;
+        offer(ASID_A, page[6]);
+        while (u_l2.id_log.size() == start && waited < 60) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (u_l2.id_log.size() == start)
+          bench_fail($sformatf("last free walker: no walk started with only walker %0d free", walker));
+        u_l2.hold_lines.delete();
+        drain("last free walker");
+      end
       fast_l2(20);
     endtask
 
