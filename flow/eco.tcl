@@ -29,13 +29,18 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # The repair leaves the lockup latches short of hold (RSZ-0064, -55 ps at SS):
 # their data comes straight from scan_in while their clock comes about 270 ps
 # down the tree. Two delay cells ahead of each latch close it at both corners.
-foreach latch [get_cells scan_lockup_*] {
+# The latches stay untouchable for the rest of the flow, so they are freed
+# only while the cells go in.
+set lockups [get_cells scan_lockup_*]
+unset_dont_touch $lockups
+foreach latch $lockups {
     set name [get_full_name $latch]
     foreach step {1 2} {
         insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $name/D] \
             -buffer_name ${name}_hold$step -net_name ${name}_hold$step
     }
 }
+set_dont_touch $lockups
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
