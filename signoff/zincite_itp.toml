@@ -91,3 +91,35 @@ reason = "fail bits stay fixed while done is high; the TAP captures them only on
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "one lockup latch after each scan input, transparent while the undelayed core clock is low, so that the first G3 flop of each chain never captures a bit a cycle early"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_htrans[0]",
+    "ahb_hwdata[3]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+    "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+    "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+    "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+    "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "the register map uses write data bits 0 to 2, 4, 5 and 8 to 11 only, and every transfer that is not IDLE is taken alike, so SEQ and NONSEQ need not be told apart"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "l2_rsp_data[9]", "l2_rsp_data[10]", "l2_rsp_data[11]", "l2_rsp_data[59]", "l2_rsp_data[60]",
+    "l2_rsp_data[61]", "l2_rsp_data[62]", "l2_rsp_data[73]", "l2_rsp_data[74]", "l2_rsp_data[75]",
+    "l2_rsp_data[123]", "l2_rsp_data[124]", "l2_rsp_data[125]", "l2_rsp_data[126]",
+    "l2_rsp_data[137]", "l2_rsp_data[138]", "l2_rsp_data[139]", "l2_rsp_data[187]",
+    "l2_rsp_data[188]", "l2_rsp_data[189]", "l2_rsp_data[190]", "l2_rsp_data[201]",
+    "l2_rsp_data[202]", "l2_rsp_data[203]", "l2_rsp_data[251]", "l2_rsp_data[252]",
+    "l2_rsp_data[253]", "l2_rsp_data[254]", "l2_rsp_data[265]", "l2_rsp_data[266]",
+    "l2_rsp_data[267]", "l2_rsp_data[315]", "l2_rsp_data[316]", "l2_rsp_data[317]",
+    "l2_rsp_data[318]", "l2_rsp_data[329]", "l2_rsp_data[330]", "l2_rsp_data[331]",
+    "l2_rsp_data[379]", "l2_rsp_data[380]", "l2_rsp_data[381]", "l2_rsp_data[382]",
+    "l2_rsp_data[393]", "l2_rsp_data[394]", "l2_rsp_data[395]", "l2_rsp_data[443]",
+    "l2_rsp_data[444]", "l2_rsp_data[445]", "l2_rsp_data[446]", "l2_rsp_data[457]",
+    "l2_rsp_data[458]", "l2_rsp_data[459]", "l2_rsp_data[507]", "l2_rsp_data[508]",
+    "l2_rsp_data[509]", "l2_rsp_data[510]",
+]
+reason = "bits 11:9 and 62:59 of each PTE are ignored by the page-table format this block walks; bits 58:52 are the payload and are read"
