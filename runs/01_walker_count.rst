@@ -6,13 +6,13 @@ the slow corner with the flow's synthesis script at three values of
 ``NUM_WALKERS`` and counted the cells that synthesis reports (buffers and ties
 included, macros excluded).
 
-======= ======== ========= ============ ==============================
-walkers  cells    registers area (um2)   run
-======= ======== ========= ============ ==============================
-6        71,977   15,005    15,717.6     ``build/size/w6``
-8        75,111   15,285    16,012.2     ``build/flow`` (first flow run)
-12       79,217   15,845    16,553.2     ``build/size/w12``
-======= ======== ========= ============ ==============================
+======= ======== ========== ============ ================================
+walkers cells    registers  area (um2)   run
+======= ======== ========== ============ ================================
+6       71,977   15,005     15,717.6     ``build/size/w6``
+8       75,111   15,285     16,012.2     ``build/flow`` (first flow run)
+12      79,217   15,845     16,553.2     ``build/size/w12``
+======= ======== ========== ============ ================================
 
 Each walker costs about 1,000 cells and 140 registers, so no walker count
 within 6 to 12 comes near the 50,000 cells of the plan. The other units came
