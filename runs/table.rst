@@ -12,6 +12,8 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 3   chains and tree     global route   +8.7     0         +9.3 FF 0        --    12,688 cells 03_chains_tree_route.rst
 4   detailed route      failed         --       --        --      0        --    --           03_chains_tree_route.rst
 5   first routed layout GDS            +82.9    0         -26.7   0        6     33,844 die   04_first_route.rst
+6   whole sign-off      killed (OOM)   --       --        --      --       --    --           06_whole_signoff_attempt.rst
+7   hold ECO            GDS            +64.1    0         +10.0   0        0     33,844 die   07_eco_hold.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
