@@ -48,8 +48,8 @@ reason = "the layout flow swaps in scan flops after the floorplan and stitches t
 mode = "func"
 # Three points on each M9 strap of the bump's rail under each bump of the
 # 50 um checkerboard, as the grid step writes them (make bump-feeds).
-sources.VDD = [["M9", 38.393, 13.870], ["M9", 38.393, 19.870], ["M9", 38.393, 25.870], ["M9", 30.393, 13.870], ["M9", 30.393, 19.870], ["M9", 30.393, 25.870], ["M9", 38.393, 113.870], ["M9", 38.393, 119.870], ["M9", 38.393, 125.870], ["M9", 30.393, 113.870], ["M9", 30.393, 119.870], ["M9", 30.393, 125.870], ["M9", 38.393, 213.870], ["M9", 38.393, 215.370], ["M9", 38.393, 216.870], ["M9", 30.393, 213.870], ["M9", 30.393, 215.370], ["M9", 30.393, 216.870], ["M9", 86.393, 63.870], ["M9", 86.393, 69.870], ["M9", 86.393, 75.870], ["M9", 78.393, 63.870], ["M9", 78.393, 69.870], ["M9", 78.393, 75.870], ["M9", 86.393, 163.870], ["M9", 86.393, 169.870], ["M9", 86.393, 175.870], ["M9", 78.393, 163.870], ["M9", 78.393, 169.870], ["M9", 78.393, 175.870], ["M9", 134.393, 13.870], ["M9", 134.393, 19.870], ["M9", 134.393, 25.870], ["M9", 126.393, 13.870], ["M9", 126.393, 19.870], ["M9", 126.393, 25.870], ["M9", 134.393, 113.870], ["M9", 134.393, 119.870], ["M9", 134.393, 125.870], ["M9", 126.393, 113.870], ["M9", 126.393, 119.870], ["M9", 126.393, 125.870], ["M9", 134.393, 213.870], ["M9", 134.393, 215.370], ["M9", 134.393, 216.870], ["M9", 126.393, 213.870], ["M9", 126.393, 215.370], ["M9", 126.393, 216.870]]
-sources.VSS = [["M9", 34.393, 63.870], ["M9", 34.393, 69.870], ["M9", 34.393, 75.870], ["M9", 26.393, 63.870], ["M9", 26.393, 69.870], ["M9", 26.393, 75.870], ["M9", 34.393, 163.870], ["M9", 34.393, 169.870], ["M9", 34.393, 175.870], ["M9", 26.393, 163.870], ["M9", 26.393, 169.870], ["M9", 26.393, 175.870], ["M9", 90.393, 13.870], ["M9", 90.393, 19.870], ["M9", 90.393, 25.870], ["M9", 82.393, 13.870], ["M9", 82.393, 19.870], ["M9", 82.393, 25.870], ["M9", 90.393, 113.870], ["M9", 90.393, 119.870], ["M9", 90.393, 125.870], ["M9", 82.393, 113.870], ["M9", 82.393, 119.870], ["M9", 82.393, 125.870], ["M9", 90.393, 213.870], ["M9", 90.393, 217.370], ["M9", 90.393, 220.870], ["M9", 82.393, 213.870], ["M9", 82.393, 217.370], ["M9", 82.393, 220.870], ["M9", 138.393, 63.870], ["M9", 138.393, 69.870], ["M9", 138.393, 75.870], ["M9", 130.393, 63.870], ["M9", 130.393, 69.870], ["M9", 130.393, 75.870], ["M9", 138.393, 163.870], ["M9", 138.393, 169.870], ["M9", 138.393, 175.870], ["M9", 130.393, 163.870], ["M9", 130.393, 169.870], ["M9", 130.393, 175.870]]
+sources.VDD = [["M9", 37.691, 10.360], ["M9", 37.691, 16.360], ["M9", 37.691, 22.360], ["M9", 29.691, 10.360], ["M9", 29.691, 16.360], ["M9", 29.691, 22.360], ["M9", 37.691, 110.360], ["M9", 37.691, 116.360], ["M9", 37.691, 122.360], ["M9", 29.691, 110.360], ["M9", 29.691, 116.360], ["M9", 29.691, 122.360], ["M9", 37.691, 210.360], ["M9", 37.691, 215.860], ["M9", 37.691, 221.360], ["M9", 29.691, 210.360], ["M9", 29.691, 215.860], ["M9", 29.691, 221.360], ["M9", 85.691, 60.360], ["M9", 85.691, 66.360], ["M9", 85.691, 72.360], ["M9", 77.691, 60.360], ["M9", 77.691, 66.360], ["M9", 77.691, 72.360], ["M9", 85.691, 160.360], ["M9", 85.691, 166.360], ["M9", 85.691, 172.360], ["M9", 77.691, 160.360], ["M9", 77.691, 166.360], ["M9", 77.691, 172.360], ["M9", 133.691, 10.360], ["M9", 133.691, 16.360], ["M9", 133.691, 22.360], ["M9", 125.691, 10.360], ["M9", 125.691, 16.360], ["M9", 125.691, 22.360], ["M9", 133.691, 110.360], ["M9", 133.691, 116.360], ["M9", 133.691, 122.360], ["M9", 125.691, 110.360], ["M9", 125.691, 116.360], ["M9", 125.691, 122.360], ["M9", 133.691, 210.360], ["M9", 133.691, 215.860], ["M9", 133.691, 221.360], ["M9", 125.691, 210.360], ["M9", 125.691, 215.860], ["M9", 125.691, 221.360]]
+sources.VSS = [["M9", 33.691, 60.360], ["M9", 33.691, 66.360], ["M9", 33.691, 72.360], ["M9", 25.691, 60.360], ["M9", 25.691, 66.360], ["M9", 25.691, 72.360], ["M9", 33.691, 160.360], ["M9", 33.691, 166.360], ["M9", 33.691, 172.360], ["M9", 25.691, 160.360], ["M9", 25.691, 166.360], ["M9", 25.691, 172.360], ["M9", 89.691, 10.360], ["M9", 89.691, 16.360], ["M9", 89.691, 22.360], ["M9", 81.691, 10.360], ["M9", 81.691, 16.360], ["M9", 81.691, 22.360], ["M9", 89.691, 110.360], ["M9", 89.691, 116.360], ["M9", 89.691, 122.360], ["M9", 81.691, 110.360], ["M9", 81.691, 116.360], ["M9", 81.691, 122.360], ["M9", 89.691, 210.360], ["M9", 89.691, 213.860], ["M9", 89.691, 217.360], ["M9", 81.691, 210.360], ["M9", 81.691, 213.860], ["M9", 81.691, 217.360], ["M9", 137.691, 60.360], ["M9", 137.691, 66.360], ["M9", 137.691, 72.360], ["M9", 129.691, 60.360], ["M9", 129.691, 66.360], ["M9", 129.691, 72.360], ["M9", 137.691, 160.360], ["M9", 137.691, 166.360], ["M9", 137.691, 172.360], ["M9", 129.691, 160.360], ["M9", 129.691, 166.360], ["M9", 129.691, 172.360]]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_128x64 = 2.0
 
