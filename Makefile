@@ -28,7 +28,7 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants -j 6
 
-early: $(FLOW)/4_global.def
+early: $(FLOW)/4_global.def macro-views
 	$(SIGNOFF) --early $(FLOW)/4_global.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # SLVT SHARE
@@ -42,7 +42,7 @@ vt-case:
 # DOCUMENTS
 docs:
 	@mkdir -p build/doc
-	for file in doc/*.rst runs/*.rst README.rst; do \
+	for file in doc/*.rst runs/*.rst README.rst tools/README.rst; do \
 	    python3 -m docutils --halt=warning $$file build/doc/$$(basename $$file .rst).html || exit 1; \
 	done
 
