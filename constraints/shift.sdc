@@ -96,12 +96,13 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks "core_clk $group_clo
 # With scan_en high every scan flop takes SI, so a path into its D pin launches
 # nothing that is captured, yet the timer keeps the D checks (the cells' check
 # arcs carry no scan-enable condition). Between stagger groups those paths
-# differ by up to 750 ps and showed 5,228 hold misses. Only their hold is
-# dropped: setup stays timed, which keeps the crossing bounds on synchronizer
-# inputs. The shift simulation of the stitched netlist (make scan-sim) proves
-# that every chain shifts with them.
+# differ by up to 750 ps and showed 5,228 hold misses. Only the hold of paths
+# from registers is dropped: setup stays timed, which keeps the crossing bounds
+# on synchronizer inputs, and ports keep their hold. The shift simulation of
+# the stitched netlist (make scan-sim) proves that every chain shifts with them.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
+set launch_flops [all_registers -edge_triggered]
+set_false_path -hold -from $launch_flops -to [get_pins -of_objects $scan_flops -filter "name == D"]
 
 # CLOCK GATE ENABLES
 # In shift every unit's clock gate is held open by its test enable, which
@@ -109,4 +110,4 @@ set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
 # SRAM wrappers tie their test enable low and take scan_en into their enable,
 # which the case analysis above already holds.
 set unit_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_false_path -hold -to [get_pins -of_objects $unit_gates -filter "name == ENA"]
+set_false_path -hold -from $launch_flops -to [get_pins -of_objects $unit_gates -filter "name == ENA"]
