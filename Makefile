@@ -1,5 +1,6 @@
 include flow/flow.mk
 include flow/ci.mk
+include flow/checks.mk
 
 SIGNOFF := signoff run signoff/zincite_itp.toml
 SIGNOFF_OUT := build/signoff
