@@ -14,6 +14,7 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 5   first routed layout GDS            +82.9    0         -26.7   0        6     33,844 die   04_first_route.rst
 6   whole sign-off      killed (OOM)   --       --        --      --       --    --           06_whole_signoff_attempt.rst
 7   hold ECO            GDS            +64.1    0         +10.0   0        0     33,844 die   07_eco_hold.rst
+8   own checks          GDS            --       --        --      --       --    --           05_own_checks.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
