@@ -78,31 +78,34 @@ against the first plan.
      - serious
      - The synchronized reset enables every clock gate of its domain.
      - ``+test=reset_core``, and every testbench run in four-state simulation
-       on RTL (make sim-four-state). The four-state runs on the netlist are not
-       run yet.
+       on RTL (make sim-four-state), and the four-state reset run of the
+       routed netlist (make check-xprop, ``runs/05_own_checks.rst``).
    * - R9
      - In shift the macros' unconditioned 50 ps input hold checks saw drivers
        of other groups launching about 130 to 400 ps early at FF.
      - serious
      - Wrappers hold ``ce`` low and stop the macro clock in shift. A macro, its
        wrapper and its MBIST stage share one group.
-     - sign-off shift-mode hold at FF and the netlist shift simulation, both
-       not run yet
+     - the netlist shift simulation (make scan-sim) asserts that no macro is
+       enabled or clocked in shift, and passes; sign-off shift-mode hold at FF
+       has not reached a verdict yet (``runs/08_whole_signoff.rst``)
    * - R10
      - Sign-off added its macro power to the fakeram Liberty's own 2.5 mW, giving
        5.5 mW per macro instead of 3.0 (0.8 instead of 0.3 in shift).
      - serious
      - Sign-off reads macro Liberty copies without power tables.
-     - sign-off power (28.0 mW and 3.6 mW of macros) and IR in both workloads,
-       not run yet. The Liberty copies are built by the flow.
+     - sign-off power passed in the second whole run
+       (``runs/08_whole_signoff.rst``); shift IR by make check-shift-ir at
+       0.3 mW a macro (``runs/05_own_checks.rst``). Sign-off IR has no verdict
+       yet.
    * - R11
      - Chains run G3 to G0, so no single mean arrival of ``core_clk`` kept the
        scan_in and scan_out registers within the port window.
      - serious
      - A generated clock on each group mux, and each port constrained against
        its register's group clock (scan ports changed by S5).
-     - sign-off shift-mode timing at SS and FF, port skew and hold, not run
-       yet
+     - sign-off shift-mode timing at SS and FF, port skew and hold, which has
+       no verdict yet (``runs/08_whole_signoff.rst``)
    * - R12
      - An AHB output held to 1.0 ns outside in capture, where the fabric flops run
        at 1.111 ns, had 78 ps inside.
@@ -110,14 +113,15 @@ against the first plan.
      - 1.0 ns only where ``fab_clk`` runs. In shift and capture the AHB ports
        take half the period.
      - placed capture-mode timing at SS with ideal clocks (flow report
-       stage). Sign-off capture-mode setup at SS is not run yet.
+       stage). Sign-off capture-mode setup at SS has no verdict yet.
    * - R13
      - The delay cells are about 47% faster at FF, so a 250 ps step is about 134
        ps there.
      - minor
      - Steps are SS figures, given at SS, TT and FF in the plan.
-     - shift-mode clock arrival of the layout at SS, TT and FF, not run yet.
-       Until then the steps are estimates from the Liberty.
+     - make check-stagger on the routed layout at SS, TT and FF. It fails:
+       the first step is 172 ps at SS, because the clock tree split the
+       undelayed clock ahead of group 0's mux (``runs/05_own_checks.rst``).
    * - R14
      - After a core reset alone the core's configuration went back to defaults
        while the registers still read the programmed values.
@@ -159,8 +163,10 @@ against the first plan.
      - serious
      - Lockup latch per chain, transparent while the undelayed clock is low, and
        scan ports constrained against the undelayed ``core_clk``.
-     - sign-off shift-mode hold at FF and the netlist shift simulation with
-       ``scan_in`` changed at the undelayed edge, both not run yet
+     - the lockup latches are in the layout and the shift simulation of the
+       stitched netlist passes; a run with ``scan_in`` changed at the
+       undelayed edge is not written yet, and shift-mode hold at the latches
+       still misses at placement estimates
    * - S6
      - A read of line X outstanding across a 10-cycle core reset returned after
        it and was taken as the new read of line Y with the same ID.

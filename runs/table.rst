@@ -15,6 +15,7 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 6   whole sign-off      killed (OOM)   --       --        --      --       --    --           06_whole_signoff_attempt.rst
 7   hold ECO            GDS            +64.1    0         +10.0   0        0     33,844 die   07_eco_hold.rst
 8   own checks          GDS            --       --        --      --       --    --           05_own_checks.rst
+9   whole sign-off 2    no verdict     -58.5    -156.5    -271.8  --       --    --           08_whole_signoff.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
