@@ -28,10 +28,15 @@ parasitics      PASS
 electrical      PASS    25 of 25: slew, capacitance, fanout, port buffers
 corners         PASS
 slack           FAIL    87 of 93 items
+ir              PASS    worst drop 4.68 mV (0.67%) on VDD, 4.87 mV (0.70%) on VSS
+routing         PASS    5 of 5
+gatesim         PASS    24 of 24 items
 =============== ======= ==================================================
 
-Not finished when recorded: drc, routing, ir, clocks, sdc, constrained,
-exceptions, gatesim, mutants, goals and record, so there is no verdict.
+Power at full load came to 37.5 mW, fed at the 48 VDD and 42 VSS bump points
+of ``[power]``; the macro figures are the specification's, so power and IR are
+estimates. Not finished when recorded: drc, clocks, sdc, constrained,
+exceptions, mutants, goals and record, so there is no verdict.
 
 Slack
 -----
