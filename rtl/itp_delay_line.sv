@@ -4,9 +4,10 @@ module itp_delay_line (
   output logic [3:0] tap
 );
 
-  // Each segment is three HB4 cells and one HB3 cell, about 252 ps for a
-  // rising edge at SS with 0.3 fF of wire per net. The layout must keep these
-  // cells as instantiated, because resizing or buffering them moves the steps.
+  // Each segment is four HB4 cells, about 250 ps for a rising edge at SS on
+  // the routed layout: with three HB4 cells and one HB3 cell the steps came
+  // to 223 to 239 ps there. The layout must keep these cells as
+  // instantiated, because resizing or buffering them moves the steps.
   logic [3:0] segment_in;
   logic [2:0] link [3];
 
@@ -25,7 +26,7 @@ module itp_delay_line (
       .A (link[segment][1]),
       .Y (link[segment][2])
     );
-    HB3xp67_ASAP7_75t_L u_cell3 (
+    HB4xp67_ASAP7_75t_L u_cell3 (
       .A (link[segment][2]),
       .Y (segment_in[segment + 1])
     );

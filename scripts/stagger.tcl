@@ -16,8 +16,8 @@ if {[info exists ::env(CASE)]} { source $::env(CASE) }
 # ARRIVALS
 # Late rising and falling arrival of core_clk at each group mux output,
 # without derate.
-set plan {SS 252 TT 177 FF 136}
-set tolerance 0.25
+set target 250
+set tolerance 0.10
 set failures 0
 set lines {}
 foreach corner $corners {
@@ -43,13 +43,13 @@ foreach corner $corners {
     }
 
     # STEPS
-    set estimate [dict get $plan $corner]
+    # The plan sets 250 ps at SS, within 10%; TT and FF are reported.
     set steps {}
     for {set group 1} {$group < 4} {incr group} {
         set step [expr {[lindex $arrivals $group 0] - [lindex $arrivals [expr {$group - 1}] 0]}]
         lappend steps [format %.1f $step]
-        if {abs($step - $estimate) > $tolerance * $estimate} {
-            puts [format "stagger: FAIL %s step G%d to G%d is %.1f ps, estimate %d ps" $corner [expr {$group - 1}] $group $step $estimate]
+        if {$corner eq "SS" && abs($step - $target) > $tolerance * $target} {
+            puts [format "stagger: FAIL %s step G%d to G%d is %.1f ps, plan %d ps" $corner [expr {$group - 1}] $group $step $target]
             incr failures
         }
     }
@@ -61,7 +61,7 @@ foreach corner $corners {
 puts "stagger: arrival at the group mux outputs G0 G1 G2 G3 (ps), steps G0-G1 G1-G2 G2-G3"
 puts [join $lines "\n"]
 if {$failures > 0} {
-    puts "stagger: FAIL $failures steps off the estimate by more than [expr {int($tolerance * 100)}]%"
+    puts "stagger: FAIL $failures steps at SS off the plan by more than [expr {int($tolerance * 100)}]%"
     exit 1
 }
 puts "stagger: PASS"
