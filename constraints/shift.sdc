@@ -45,33 +45,60 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
 # SCAN PORTS
-# Chains cross every group, so their ports count from the undelayed clock.
-port_budget core_clk [expr {$core_period / 2.0}] {test_mode scan_en scan_in* scan_out*}
+# Chains cross every group, so their ports count from the undelayed clock
+# where it reaches the lockup latches that take scan_in, as every other port
+# counts from the clock at its own registers. at_mean_arrival weighs only
+# edge-triggered registers and finds none on core_clk in this mode, so the
+# reference is the latch clock pin in the middle of their arrivals. Before
+# the chains are stitched there are no latches, and the ports count from the
+# clock's source.
+set scan_ports [get_ports {test_mode scan_en scan_in* scan_out*}]
+set lockup_clocks [get_pins -quiet scan_lockup_*/CLK]
+if {[llength $lockup_clocks]} {
+    set ranked [lsort -real -index 0 [lmap pin $lockup_clocks {
+        list [get_property $pin arrival_max_rise] [get_full_name $pin]
+    }]]
+    set reference [get_pins [lindex $ranked [expr {[llength $ranked] / 2}] 1]]
+    set budget [expr {$core_period / 2.0}]
+    foreach direction {input output} {
+        set ports [get_ports -quiet -filter "direction == $direction" $scan_ports]
+        set_${direction}_delay -clock core_clk -reference_pin $reference -max $budget $ports
+        set_${direction}_delay -clock core_clk -reference_pin $reference -min 0 $ports
+    }
+} else {
+    port_budget core_clk [expr {$core_period / 2.0}] $scan_ports
+}
 
 # GROUP PORTS
-# Every other port counts from the group clock of the register behind it.
+# Every other port counts from the group clock of the registers behind it.
+# Where a port reaches registers of several groups, hold binds, because the
+# groups span 750 ps and a budget of half the shift period still leaves
+# 1.25 ns for setup: an input counts from the latest group among the registers that
+# capture it, and an output from the earliest group among the registers that
+# launch it. A port with no register behind it counts from group 3.
 set group_of {}
 foreach clock $group_clocks {
     foreach register [all_registers -clock $clock -cells] {
-        dict set group_of [get_full_name $register] $clock
+        dict set group_of [get_full_name $register] [lsearch $group_clocks $clock]
     }
+}
+proc port_group {group_of pins pick} {
+    set groups {}
+    foreach pin $pins {
+        set name [get_full_name [get_cells -quiet -of_objects $pin]]
+        if {[dict exists $group_of $name]} { lappend groups [dict get $group_of $name] }
+    }
+    if {![llength $groups]} { return 3 }
+    return [tcl::mathfunc::$pick {*}$groups]
 }
 set ports_of {}
 foreach port [get_ports -filter "direction == input" {ftq_* redir_* itlb_* l2_* ahb_* core_rst_n fab_rst_n}] {
-    set clock core_clk_g3
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {[dict exists $group_of $name]} { set clock [dict get $group_of $name]; break }
-    }
-    dict lappend ports_of $clock [get_full_name $port]
+    set group [port_group $group_of [get_fanout -from $port -endpoints_only -flat] max]
+    dict lappend ports_of [lindex $group_clocks $group] [get_full_name $port]
 }
 foreach port [get_ports -filter "direction == output" {ftq_* redir_* itlb_* l2_* ahb_*}] {
-    set clock core_clk_g3
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-        set name [get_full_name [get_cells -quiet -of_objects $pin]]
-        if {[dict exists $group_of $name]} { set clock [dict get $group_of $name]; break }
-    }
-    dict lappend ports_of $clock [get_full_name $port]
+    set group [port_group $group_of [get_fanin -to $port -startpoints_only -flat] min]
+    dict lappend ports_of [lindex $group_clocks $group] [get_full_name $port]
 }
 dict for {clock names} $ports_of {
     port_budget $clock [expr {$core_period / 2.0}] $names
@@ -96,13 +123,15 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks "core_clk $group_clo
 # With scan_en high every scan flop takes SI, so a path into its D pin launches
 # nothing that is captured, yet the timer keeps the D checks (the cells' check
 # arcs carry no scan-enable condition). Between stagger groups those paths
-# differ by up to 750 ps and showed 5,228 hold misses. Only the hold of paths
-# from registers is dropped: setup stays timed, which keeps the crossing bounds
-# on synchronizer inputs, and ports keep their hold. The shift simulation of
-# the stitched netlist (make scan-sim) proves that every chain shifts with them.
+# differ by up to 750 ps and showed 5,228 hold misses; from the ports, which
+# count from one group's mean arrival, they asked for 4,706 hold buffers in
+# the routed repair. Only hold is dropped, from registers and ports: setup
+# stays timed, which keeps the crossing bounds on synchronizer inputs. The
+# shift simulation of the stitched netlist (make scan-sim) shows every chain
+# shifting while its D pins change.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set launch_flops [all_registers -edge_triggered]
-set_false_path -hold -from $launch_flops -to [get_pins -of_objects $scan_flops -filter "name == D"]
+set_false_path -hold -from [concat $launch_flops [all_inputs]] -to [get_pins -of_objects $scan_flops -filter "name == D"]
 
 # CLOCK GATE ENABLES
 # In shift every unit's clock gate is held open by its test enable, which

@@ -585,11 +585,16 @@ and ``scan_en`` high) each group's clock mux selects a tap of a delay line, and 
 capture, MBIST and functional mode every group takes the undelayed clock. The
 group muxes are identical cells, so their delay is common to all four groups.
 
-Each step of the delay line is three ``HB4xp67_ASAP7_75t_L`` and one
-``HB3xp67_ASAP7_75t_L``. The delays below were measured from the kit's LVT
-Liberty at the three corners with 0.3 fF of wire on each net. They are estimates
-until the shift-mode clock arrival of the layout confirms them, and the layout
-must keep the delay cells and their nets as instantiated.
+Each step of the delay line is four ``HB4xp67_ASAP7_75t_L``. The first design
+had three of them and one ``HB3xp67_ASAP7_75t_L``; the delays below are its
+estimates from the kit's LVT Liberty at the three corners with 0.3 fF of wire on
+each net. On the routed layout its steps came to 223 to 239 ps at SS, short of
+the 250 ps that the plan sets, so the fourth cell became an HB4 as well, which
+adds 10 to 15 ps to each step. The layout's measured steps are in the run
+records (``make check-stagger``, which fails a step at SS more than 10% off
+250 ps). The layout must keep the delay cells and their nets as instantiated,
+and the delay line's input and group 0's delayed mux input share one net of the
+clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -640,13 +645,18 @@ chain starts with a lockup latch (``DLLx1_ASAP7_75t_L``, transparent while the
 undelayed ``core_clk`` is low) between ``scan_in`` and the first G3 flop. A new
 bit passes the latch only at the falling edge, 2 ns after it was launched, long
 after G3 has captured the old one. The latches are inserted with the chains by the
-layout flow, not in RTL. The shift SDC constrains ``scan_in`` and ``scan_out``
-against the undelayed ``core_clk``, because the latches and the G0 flops that end
-every chain both run on it. Every other port is constrained in shift against the
-generated clock of its register's group (``core_clk_g0`` to ``core_clk_g3``, one
-on each mux output), so that each group's port registers are judged against their
-own mean arrival. Those ports carry no data in shift, because the scan flops
-select SI.
+layout flow, not in RTL. The latches take the undelayed clock from a buffer of
+their own at the top of the clock tree, not from its leaves, so that they close
+early and need little hold delay on ``scan_in``. The shift SDC constrains
+``scan_in`` and ``scan_out`` against the undelayed ``core_clk`` where it reaches
+the latches (the middle of their arrivals). Every other port is constrained in
+shift against the generated clock of its registers' group (``core_clk_g0`` to
+``core_clk_g3``, one on each mux output), so that each group's port registers are
+judged against their own mean arrival. Where a port reaches several groups, an
+input counts from the latest and an output from the earliest, since hold binds
+and the 4 ns cycle leaves setup room. Those ports carry no data in shift,
+because the scan flops select SI, so hold into the scan flops' D pins is not
+timed in shift, from registers or from ports.
 
 The macros are no scan cells, and their 50 ps input hold checks have no
 condition. In shift every SRAM wrapper holds ``ce`` low and stops the macro clock

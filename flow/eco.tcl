@@ -3,44 +3,63 @@ load_corners $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 read_sdc -mode capture constraints/capture.sdc
+read_sdc -mode shift constraints/shift.sdc
 define_scene capture_slow -mode capture -liberty $slow_libs
 define_scene capture_fast -mode capture -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 file mkdir $build/reports
 
 # EXTRACTED TIMING
-# The routed wires are extracted before any edit and read back for both
-# corners, so the hold repair sees the delays that estimates missed (144 ends at
-# SS, 170 at FF). Without the SPEF the repair fell back to placement estimates
-# and judged hold nearly met.
+# The routed wires are extracted before any edit and read back for every
+# scene, so the hold repair sees the delays that estimates missed (144 ends
+# at SS, 170 at FF). Without the SPEF the repair fell back to placement
+# estimates and judged hold nearly met; a scene that is not named gets no
+# parasitics at all.
 remove_fillers
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_eco_routed.spef
-read_spef -corner slow $build/7_eco_routed.spef
-read_spef -corner fast $build/7_eco_routed.spef
+foreach scene {slow fast capture_slow capture_fast shift_slow shift_fast} {
+    read_spef -corner $scene $build/7_eco_routed.spef
+}
 
 # HOLD REPAIR
+# Functional, capture and shift modes at both corners. Shift brings the
+# lockup latches' inputs, which count from the undelayed clock at scan_in,
+# and the ports of each stagger group. The latches are kept untouchable for
+# the rest of the flow, and are freed only while the repair buffers their
+# inputs.
+set lockups [get_cells -filter "ref_name =~ DLL*" scan_lockup_*]
+unset_dont_touch $lockups
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # LOCKUP LATCH INPUTS
-# The repair leaves the lockup latches short of hold (RSZ-0064, -55 ps at SS):
-# their data comes straight from scan_in while their clock comes about 270 ps
-# down the tree. Two delay cells ahead of each latch close it at both corners.
-# The latches stay untouchable for the rest of the flow, so they are freed
-# only while the cells go in.
-set lockups [get_cells scan_lockup_*]
-unset_dont_touch $lockups
+# The repair leaves the latches' data inputs as they are (RSZ-0064): in shift
+# scan_in counts from the middle of the latches' clock arrivals, which spread
+# by about 50 ps, so the early ones see the new bit before they close. A delay
+# cell goes in ahead of each latch that still misses, one at a time, up to
+# three.
 foreach latch $lockups {
     set name [get_full_name $latch]
-    foreach step {1 2} {
-        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $name/D] \
+    set pin [get_pins $name/D]
+    for {set step 1} {$step <= 3} {incr step} {
+        set slack [get_property $pin slack_min]
+        if {$slack >= $eco_hold_margin} break
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
             -buffer_name ${name}_hold$step -net_name ${name}_hold$step
+        puts [format "lockup hold: %s at %.1f ps, delay cell %d added" $name $slack $step]
     }
+    puts [format "lockup hold: %s at %.1f ps" $name [get_property $pin slack_min]]
 }
 set_dont_touch $lockups
+foreach scene {slow fast capture_slow capture_fast shift_slow shift_fast} {
+    puts "hold after repair, scene $scene:"
+    report_checks -scenes $scene -path_delay min -format end -group_path_count 1 -digits 1
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -58,7 +58,7 @@ $(STAMPS)/route: FORCE flow/settings.tcl flow/detail_route.tcl $(SDC_FILES) cons
 	$(stamp)
 $(STAMPS)/final: FORCE flow/settings.tcl flow/final.tcl $(FLOW)/5_4_route.odb
 	$(stamp)
-$(STAMPS)/eco: FORCE flow/settings.tcl flow/eco.tcl $(SDC_FILES) constraints/capture.sdc $(FLOW)/6_final.odb
+$(STAMPS)/eco: FORCE flow/settings.tcl flow/eco.tcl $(SDC_FILES) constraints/capture.sdc constraints/shift.sdc $(FLOW)/6_final.odb
 	$(stamp)
 $(STAMPS)/report: FORCE flow/settings.tcl flow/report.tcl $(SDC_FILES) constraints/capture.sdc $(FLOW)/5_detail.odb
 	$(stamp)
