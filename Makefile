@@ -6,7 +6,7 @@ SIGNOFF := signoff run signoff/zincite_itp.toml
 SIGNOFF_OUT := build/signoff
 SIM := build/sim
 
-.PHONY: all sim bench mutants coverage early vt vt-case docs ci ci-function ci-layout signoff clean-signoff
+.PHONY: all sim bench mutants early vt vt-case docs ci ci-function ci-layout signoff clean-signoff
 
 .DEFAULT_GOAL := all
 
@@ -24,7 +24,7 @@ sim:
 
 # SIGN-OFF GROUPS
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(THREADS)
+	$(SIGNOFF) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench -j $(THREADS)
 
 mutants:
 	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants -j 6
