@@ -49,16 +49,13 @@ set_load 6 [all_outputs]
 # where it reaches the lockup latches that take scan_in, as every other port
 # counts from the clock at its own registers. at_mean_arrival weighs only
 # edge-triggered registers and finds none on core_clk in this mode, so the
-# reference is the latch clock pin in the middle of their arrivals. Before
-# the chains are stitched there are no latches, and the ports count from the
-# clock's source.
+# reference is the clock pin of chain 0's latch: all sixteen hang on one
+# buffer at the top of the tree, and their clocks arrive within 16 ps of each
+# other (runs/09_stagger_lockup_shift.rst). Before the chains are stitched
+# there are no latches, and the ports count from the clock's source.
 set scan_ports [get_ports {test_mode scan_en scan_in* scan_out*}]
-set lockup_clocks [get_pins -quiet scan_lockup_*/CLK]
-if {[llength $lockup_clocks]} {
-    set ranked [lsort -real -index 0 [lmap pin $lockup_clocks {
-        list [get_property $pin arrival_max_rise] [get_full_name $pin]
-    }]]
-    set reference [get_pins [lindex $ranked [expr {[llength $ranked] / 2}] 1]]
+set reference [get_pins -quiet scan_lockup_0/CLK]
+if {[llength $reference]} {
     set budget [expr {$core_period / 2.0}]
     foreach direction {input output} {
         set ports [get_ports -quiet -filter "direction == $direction" $scan_ports]

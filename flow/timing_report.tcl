@@ -15,7 +15,13 @@ if {[string match 5_2* $stage]} {
     estimate_parasitics -global_routing
     set wires "global route estimate"
 } else {
+    # The timer sees an extraction only once it is written and read back,
+    # for each corner.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    file mkdir $build/reports
+    write_spef $build/reports/${stage}_report.spef
+    read_spef -corner slow $build/reports/${stage}_report.spef
+    read_spef -corner fast $build/reports/${stage}_report.spef
     set wires "extracted"
 }
 file mkdir $build/reports
