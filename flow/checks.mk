@@ -7,8 +7,8 @@ include tools/checks.mk
 .PHONY: check-idle-power check-idle-power-case check-shift-ir check-shift-ir-case check-stagger check-stagger-case
 .PHONY: check-xprop check-xprop-case check-mbist-netlist check-mbist-netlist-case
 
-own-checks: check-idle-power check-shift-ir check-stagger check-xprop check-mbist-netlist ir-maps
-own-checks-cases: check-idle-power-case check-shift-ir-case check-stagger-case check-xprop-case check-mbist-netlist-case
+own-checks: check-idle-power check-shift-ir check-stagger check-clock-tree check-xprop check-mbist-netlist ir-maps
+own-checks-cases: check-idle-power-case check-shift-ir-case check-stagger-case check-clock-tree-case check-xprop-case check-mbist-netlist-case
 
 # DESIGN UNDER CHECK
 # The final routed layout by default. CHECK_STAGE=6_final takes the routed
@@ -182,3 +182,21 @@ check-mbist-netlist-case: $(CHECK_NETLIST) $(FLOW)/sim/cells.v scripts/mbist_tap
 	@grep "^mbist:" $(MBIST_CASE_DIR)/mbist.log
 	@for macro in 0 1 2 3; do grep -q "^mbist: FAIL macro $$macro fails" $(MBIST_CASE_DIR)/mbist.log || { echo "mbist missed macro $$macro"; exit 1; }; done
 	@echo "mbist fails the 256x64 model with the stuck bit"
+
+# UTILIZATION, CLOCK INSERTION AND SKEW
+CLOCK_TREE_DIR = $(CHECK_DIR)/clock_tree
+.PHONY: check-clock-tree check-clock-tree-case
+
+check-clock-tree: $(CHECK_SPEF) $(MACRO_VIEWS) scripts/clock_tree.tcl $(CHECK_TCL) constraints/func.sdc
+	@mkdir -p $(CLOCK_TREE_DIR)
+	CHAINS=$(FLOW)/scan_chains.txt $(CHECK_LAYOUT) $(CHECK_OPENROAD_CMD) scripts/clock_tree.tcl > $(CLOCK_TREE_DIR)/clock_tree.log 2>&1 \
+	    || (grep "^clock_tree" $(CLOCK_TREE_DIR)/clock_tree.log || tail -20 $(CLOCK_TREE_DIR)/clock_tree.log; exit 1)
+	@grep "^clock_tree" $(CLOCK_TREE_DIR)/clock_tree.log
+
+# One leaf buffer of group 0 made 100 ps slower must fail its skew.
+check-clock-tree-case: $(CHECK_SPEF) $(MACRO_VIEWS) scripts/clock_tree.tcl $(CHECK_TCL) tests/cases/clock_tree_slow_leaf.tcl
+	@mkdir -p $(CLOCK_TREE_DIR)
+	! CASE=tests/cases/clock_tree_slow_leaf.tcl CHAINS=$(FLOW)/scan_chains.txt $(CHECK_LAYOUT) $(CHECK_OPENROAD_CMD) scripts/clock_tree.tcl > $(CLOCK_TREE_DIR)/clock_tree_case.log 2>&1
+	@grep "^clock_tree" $(CLOCK_TREE_DIR)/clock_tree_case.log
+	@grep -q "^clock_tree: FAIL group G0 skew" $(CLOCK_TREE_DIR)/clock_tree_case.log
+	@echo "clock_tree fails the layout with a slow leaf buffer in group 0"
