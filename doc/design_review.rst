@@ -163,10 +163,12 @@ against the first plan.
      - serious
      - Lockup latch per chain, transparent while the undelayed clock is low, and
        scan ports constrained against the undelayed ``core_clk``.
-     - the lockup latches are in the layout and the shift simulation of the
-       stitched netlist passes; a run with ``scan_in`` changed at the
-       undelayed edge is not written yet, and shift-mode hold at the latches
-       still misses at placement estimates
+     - the lockup latches are in the layout, clocked from a buffer of their
+       own at the top of the tree, and the shift simulation of the stitched
+       netlist passes; shift-mode hold at the latch inputs and at the first
+       SI pins is timed on the routed layout (``runs/09_stagger_lockup_shift.rst``).
+       A timed simulation with ``scan_in`` changed at the undelayed edge is
+       not written: the netlist simulations carry no delays.
    * - S6
      - A read of line X outstanding across a 10-cycle core reset returned after
        it and was taken as the new read of line Y with the same ID.
