@@ -123,7 +123,10 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks "core_clk $group_clo
 # differ by up to 750 ps and showed 5,228 hold misses; from the ports, which
 # count from one group's mean arrival, they asked for 4,706 hold buffers in
 # the routed repair. Only hold is dropped, from registers and ports: setup
-# stays timed, which keeps the crossing bounds on synchronizer inputs. The
+# stays timed, which keeps the crossing bounds on synchronizer inputs. Proof:
+# an SDFH flop takes SI whenever SE is 1 (its Liberty function), and
+# check_layout.tcl's item scan/enable, run in the landing checks, traces every
+# scan flop's SE through buffers to scan_en, which this mode holds at 1. The
 # shift simulation of the stitched netlist (make scan-sim) shows every chain
 # shifting while its D pins change.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]

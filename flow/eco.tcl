@@ -35,12 +35,30 @@ foreach scene {slow fast capture_slow capture_fast shift_slow shift_fast} {
 set lockups [get_cells -filter "ref_name =~ DLL*" scan_lockup_*]
 unset_dont_touch $lockups
 global_route -start_incremental
+
+# SCAN INPUT BUFFERS
+# Each scan_in fed its lockup latch straight from the pin unless the hold
+# repair happened to put a cell there, and sign-off's port buffer check
+# failed scan_in[1] and scan_in[10] so. Every scan_in gets a buffer beside
+# its pin, as the other inputs have, ahead of the repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports scan_in*] {
+    set name [get_full_name $port]
+    set bbox [[$block findBTerm $name] getBBox]
+    set x [expr {double([$bbox xMin] + [$bbox xMax]) / 2 / $dbu}]
+    set y [expr {double([$bbox yMin] + [$bbox yMax]) / 2 / $dbu}]
+    set base [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] -location [list $x $y] \
+        -buffer_name ${base}_buffer -net_name ${base}_buffered
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # LOCKUP LATCH INPUTS
-# The repair leaves the latches' data inputs as they are (RSZ-0064): in shift
-# scan_in counts from the middle of the latches' clock arrivals, which spread
-# by about 50 ps, so the early ones see the new bit before they close. A delay
+# The repair may leave the latches' data inputs short (RSZ-0064): in shift
+# scan_in counts from chain 0's latch clock, and the latches' clocks spread
+# by about 16 ps, so the early ones may see the new bit before they close. A delay
 # cell goes in ahead of each latch that still misses, one at a time, up to
 # three.
 foreach latch $lockups {
