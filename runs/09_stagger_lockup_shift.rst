@@ -6,7 +6,7 @@ checks on its layout (``runs/05_own_checks.rst``) left three faults in the
 layout: the first stagger step was 172 ps at SS, the lockup latches reached
 the first flop's SI 58.5 ps late in func, capture and mbist, and six outputs
 missed output hold in shift. This run rebuilt the flow from synthesis with
-the changes below (commits c28b1a8 and 275a15b; the layout that both build is
+the changes below (commits c28b1a8, 275a15b and db487f4; the layout that they build is
 ``build/flow/7_eco``, and every figure here is from it).
 
 Causes
@@ -36,11 +36,13 @@ Changes
   first cell (the leaf buffer it leaves is removed), and the latches take the
   clock from ``lockup_clock_buffer`` on the highest net of the tree.
   ``repair_clock_nets`` found no wire on that net to buffer.
-- ``constraints/shift.sdc``: the scan ports count from the latch clock pin in
-  the middle of their arrivals. A port that reaches registers of several
-  groups counts from the latest group (inputs) or the earliest (outputs).
-  Hold into the scan flops' D pins is dropped from ports as well as from
-  registers, with the reason written beside the exception.
+- ``constraints/shift.sdc``: the scan ports count from the clock pin of
+  chain 0's latch (commit db487f4; a first version ranked the latches by
+  arrival while the constraints loaded, which crashed the open timer). A port
+  that reaches registers of several groups counts from the latest group
+  (inputs) or the earliest (outputs). Hold into the scan flops' D pins is
+  dropped from ports as well as from registers, with the reason written
+  beside the exception.
 - ``flow/eco.tcl``: the hold repair runs on func, capture and shift at both
   corners. The extracted wires are read for every scene: before, only the
   two functional scenes had them, and capture was repaired on no wires.
@@ -65,12 +67,12 @@ stagger steps at TT (ps)                    118.6, 165.8, 163.0     166.6, 181.1
 stagger steps at FF (ps)                    91.8, 128.7, 125.6      130.0, 137.8, 132.9
 lockup latch clock at SS, late (ps)         about 316               84 to 100
 latch to first SI setup, func SS (ps)       -58.5 (sign-off)        +310 (flow)
-ECO hold buffers                            2,903                   1,231
+ECO hold buffers                            2,903                   1,219
 ECO hold in every repaired scene (ps)       --                      +16.7
 flow func setup SS / FF after ECO (ps)      --                      +24.4 / +231.2
 flow func hold SS / FF after ECO (ps)       --                      +42.0 / +17.8
 router markers after the ECO                0                       0
-standard cells after the ECO                --                      83,782 (12,474 um2)
+standard cells after the ECO                --                      83,770 (12,473 um2)
 die                                         150.66 x 224.64 um      150.714 x 224.640 um
 =========================================== ======================= ====================
 

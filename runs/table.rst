@@ -16,7 +16,14 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 7   hold ECO            GDS            +64.1    0         +10.0   0        0     33,844 die   07_eco_hold.rst
 8   own checks          GDS            --       --        --      --       --    --           05_own_checks.rst
 9   whole sign-off 2    no verdict     -58.5    -156.5    -271.8  --       --    --           08_whole_signoff.rst
+10  stagger and latches GDS            +24.4    0         +17.8   0        0     33,856 die   09_stagger_lockup_shift.rst
+11  own checks, final   GDS            --       --        --      --       --    --           10_own_checks_final.rst
+12  whole sign-off 3    no verdict     +48.4    0         +16.1   --       0     33,856 die   11_whole_signoff.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
-fan-out wire loads.
+fan-out wire loads. Until row 10 the stage reports (``make stage-reports``)
+extracted the wires but their timer never read the extraction
+(``runs/09_stagger_lockup_shift.rst``), so figures of rows 5 and 7 that come
+from those reports are estimates; from row 10 on the reports read it. Row
+12's figures are sign-off's.
