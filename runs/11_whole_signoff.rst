@@ -5,20 +5,16 @@ The third whole run, ``signoff run signoff/zincite_itp.toml -j 4 --record``,
 judged the layout that commit db487f4 builds (``build/flow/7_eco``, see
 ``runs/09_stagger_lockup_shift.rst``) in every mode (func, shift, capture,
 mbist) at SS, TT and FF, with the configuration and ``signoff/pending`` of
-that commit. It started at 12:46 and had not ended at 15:15, when this record was
-written; it ran beside the own checks on CPUs 0-3
-and, later, the landing checks of a clean clone. Its folder was
-``build/signoff/full4``. A first start of the same run was stopped after 35
-minutes, because the shift constraints of commit 275a15b crashed its timer
-(commit db487f4 fixed them).
+that commit. It started at 12:46 and ended at 16:15 (209 minutes), beside
+the own checks on CPUs 0-3 and, later, the landing checks of two clean
+clones. Its folder was ``build/signoff/full4``, and with ``--record`` it wrote
+``runs/signoff.csv`` (23 figures; that file is sign-off's own output). A
+first start of the same run was stopped after 35 minutes, because the shift
+constraints of commit 275a15b crashed its timer (commit db487f4 fixed them).
 
-Verdict: none yet. Every check that judges the layout's timing, power, IR,
-DRC, LVS, equivalence, bench, coverage and mutants had finished; the audits
-of the constraints (``constrained``, ``exceptions``, ``clocks``, ``sdc``)
-were still running, one mode at a time on a single thread each (func took
-62 minutes; shift had run 61 minutes without reaching its ports), and
-``gatesim``, ``parasitics``, ``goals`` and ``record`` had not reported. With
-the run still going, ``runs/signoff.csv`` has not been written.
+Verdict: SIGNOFF FAIL, 22 checks passed; slack and electrical failed;
+clocks, sdc, constrained and exceptions ended in an error, since the audit
+of the constraints did not finish within its time-out.
 
 =============== ======= ==================================================
 check           result  note
@@ -44,14 +40,14 @@ routing         PASS    5 of 5
 rtl             PASS    7 of 7
 drc             PASS    3 of 3
 mutants         PASS    3 of 3
-clocks          --      not finished
-sdc             --      not finished
-constrained     --      not finished
-exceptions      --      not finished
-gatesim         --      not finished
-parasitics      --      not finished
-goals           --      not finished
-record          --      not finished
+gatesim         PASS
+parasitics      PASS
+goals           PASS    2 of 2
+clocks          ERROR   the audit of the constraints timed out
+sdc             ERROR   the audit of the constraints timed out
+constrained     ERROR   the audit of the constraints timed out
+exceptions      ERROR   the audit of the constraints timed out
+record          N/A     23 figures written, not compared
 =============== ======= ==================================================
 
 Failures
@@ -74,12 +70,24 @@ Failures
       fail pending/output_hold/shift/*: nothing fails under the pending row zincite_itp:slack:output_hold/shift/*: remove the row
 
   Commit 4d99cfa removed both rows.
-- ``constrained`` (not finished in this run): the landing checks' early run
-  of the same constraints fails ``port_hold`` on 783 ports, whose hold into
-  the scan flops' D pins the shift constraints cut. Commit 4d99cfa lists it
-  in ``signoff/pending`` with the reason and the figures of the alternative
-  (5,036 hold buffers that still left -116 ps at SS). This run's own
-  ``constrained`` check had not reported.
+- ``clocks``, ``sdc``, ``constrained`` and ``exceptions``::
+
+      error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+
+  The four share one audit of the constraints, run for each mode on one
+  thread. Func's ended after 62 minutes, and capture's and mbist's near the
+  end of the run; shift's wrote its last line at 14:49, 35 minutes after it
+  started, among the paths from the lockup latches (``core_clk``) to the
+  first flops of the chains (``core_clk_g3``), and had not ended when the
+  time-out came. The shift constraints' exceptions name every register and
+  every scan flop's D pin, which is the likeliest cost; that was not
+  measured. The landing checks' early run of the same constraints fails
+  ``constrained`` on ``port_hold`` (783 ports whose hold into the scan flops'
+  D pins the shift constraints cut), which ``signoff/pending`` now lists.
+- Mutants passed with five survivors named in the notes (``itp_walk_cache``
+  line 617, ``itp_clock_mux`` line 19, ``itp_clock_reset`` line 23,
+  ``itp_walker_fsm`` line 236, ``itp_walker_pool`` line 823); each needs a
+  better test.
 
 Slack
 -----

@@ -18,7 +18,7 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 9   whole sign-off 2    no verdict     -58.5    -156.5    -271.8  --       --    --           08_whole_signoff.rst
 10  stagger and latches GDS            +24.4    0         +17.8   0        0     33,856 die   09_stagger_lockup_shift.rst
 11  own checks, final   GDS            --       --        --      --       --    --           10_own_checks_final.rst
-12  whole sign-off 3    no verdict     +48.4    0         +16.1   --       0     33,856 die   11_whole_signoff.rst
+12  whole sign-off 3    FAIL           +43.3    0         +16.1   --       0     33,856 die   11_whole_signoff.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
