@@ -81,3 +81,11 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 4
+
+# OUTLINE
+# Fixed at RTL freeze: the 1.5:1 upright die that 53% starting utilization
+# gives for the frozen netlist (150.714 x 224.640 um).
+[[goal]]
+figure = "die_area_um2"
+min = 33800
+max = 33900
