@@ -109,29 +109,29 @@ set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0 [get_ports tdo]
 
 # CROSSINGS
 # tck is asynchronous to the core clocks, and the MBIST handshake holds its
-# data until acknowledged, so one core period bounds it.
+# data until acknowledged, so one core period bounds it. Hold across this
+# crossing is meaningless, since the edges drift freely. The start level
+# from the TAP ends at a scan flop's D pin, which this mode does not time, so
+# only the crossing into tck is left.
 set_max_delay -ignore_clock_latency -from [get_clocks "core_clk $group_clocks"] -to [get_clocks tck] $core_period
-set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks "core_clk $group_clocks"] $core_period
-# Hold across this crossing is meaningless, since the edges drift freely.
 set_false_path -hold -from [get_clocks "core_clk $group_clocks"] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks "core_clk $group_clocks"]
 
 # FUNCTIONAL INPUTS OF THE SCAN FLOPS
-# With scan_en high every scan flop takes SI, so a path into its D pin launches
-# nothing that is captured, yet the timer keeps the D checks (the cells' check
-# arcs carry no scan-enable condition). Between stagger groups those paths
-# differ by up to 750 ps and showed 5,228 hold misses; from the ports, which
-# count from one group's mean arrival, they asked for 4,706 hold buffers in
-# the routed repair. Only hold is dropped, from registers and ports: setup
-# stays timed, which keeps the crossing bounds on synchronizer inputs. Proof:
-# an SDFH flop takes SI whenever SE is 1 (its Liberty function), and
-# check_layout.tcl's item scan/enable, run in the landing checks, traces every
-# scan flop's SE through buffers to scan_en, which this mode holds at 1. The
-# shift simulation of the stitched netlist (make scan-sim) shows every chain
-# shifting while its D pins change.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+# With scan_en high every scan flop takes SI, so no path into its D pin is
+# captured. The cells' D check arcs carry no scan-enable condition, so the
+# timer would still check them: between stagger groups those paths differ by
+# up to 750 ps and showed 5,228 hold misses, and from the ports, which count
+# from one group's mean arrival, they asked for 4,706 hold buffers in the
+# routed repair. This mode therefore disables the setup and hold arcs from
+# CLK to D on the scan-flop masters, so that D is untimed in both checks
+# alike and no port is left with setup timed and hold cut. Proof: an SDFH
+# flop takes SI whenever SE is 1 (its Liberty function); every SDFH in the
+# block is a chain flop, and check_layout.tcl's item scan/enable, run in the
+# landing checks, traces each one's SE through buffers to scan_en, which this
+# mode holds at 1. The shift simulation of the final netlist (make scan-sim)
+# shows every chain shifting while its D pins change.
+set_disable_timing -from CLK -to D [get_lib_cells {*/SDFHx1_ASAP7_75t_* */SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
 set launch_flops [all_registers -edge_triggered]
-set_false_path -hold -from [concat $launch_flops [all_inputs]] -to [get_pins -of_objects $scan_flops -filter "name == D"]
 
 # CLOCK GATE ENABLES
 # In shift every unit's clock gate is held open by its test enable, which
