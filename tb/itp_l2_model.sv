@@ -59,6 +59,7 @@ module itp_l2_model
   int unsigned reads_total = 0;
   int unsigned reads_outstanding_max = 0;
   int unsigned reads_of [longint unsigned];
+  longint      answered_at [longint unsigned];   // cycle of the last response for each line
   merge_t      merge_log[$];
   int unsigned reads_dropped = 0;
   bit [15:0]   id_busy = '0;
@@ -86,6 +87,13 @@ module itp_l2_model
     if (reads_of.exists(longint'(line)))
       return reads_of[longint'(line)];
     return 0;
+  endfunction
+
+  // Cycles since the last response for a line was taken, or -1 before the first.
+  function automatic longint answer_age(bit [45:0] line);
+    if (!answered_at.exists(longint'(line)))
+      return -1;
+    return cycle - answered_at[longint'(line)];
   endfunction
 
   function automatic bit held(bit [45:0] line);
@@ -154,6 +162,7 @@ module itp_l2_model
     if (presenting && l2_rsp_valid && l2_rsp_ready === 1'b1) begin
       presenting = 1'b0;
       id_busy[current.id] = 1'b0;
+      answered_at[longint'(current.line)] = cycle;
     end
 
     // The L2 orders an accepted merge before every read that it accepts later.

@@ -471,32 +471,49 @@ module zincite_itp_tb;
 
   // SUSTAINED WORKLOAD
   // L2 reads are served at a fixed latency of 20 core cycles. A request is offered in every cycle
-  // of the load window: hits on 128 pre-warmed pages, and one cold page in 16 while fewer than
-  // WORKLOAD_MISSES demand misses are outstanding. Hot pages sit in way-0 sets 0 to 127 and way-1
-  // sets 128 to 255. Cold, fetch and delta pages use way-0 sets 128 to 255 and way-1 sets 1 to 17,
-  // so no fill can evict a hot page.
+  // of the load window: hits on 128 pre-warmed pages and demand misses on cold pages, each in a
+  // region of its own. Hot pages sit in way-0 sets 0 to 127 and way-1 sets 128 to 255. Cold, fetch
+  // and delta pages use way-0 sets 128 to 255 and way-1 sets below 128, so no fill can evict a hot
+  // page.
   localparam int WORKLOAD_LATENCY = 20;
   localparam int WORKLOAD_WINDOW = 2000;
   localparam int WORKLOAD_IDLE = 1000;
-  localparam int WORKLOAD_MISSES = 4;
+  localparam int WORKLOAD_MISSES = 4;       // cold walks kept in flight
+  localparam int WORKLOAD_COLD = 256;
+  localparam int WORKLOAD_TARGETS = 128;
 
   bit [44:0]   hot_pages[$];
   bit [44:0]   cold_pages[$];
+  bit [45:0]   cold_lines [bit [44:0]];
   int unsigned cold_next = 0;
   bit          side_traffic_on = 1'b0;
   bit          buffer_stream_on = 1'b0;
 
+  // A walk response leaves the response pins only in a cycle without a hit, which at one request
+  // a cycle is the cycle of a later miss. So a cold page is offered only to keep WORKLOAD_MISSES
+  // walks in flight, or when an answered walk waits for such a cycle and no miss offered in the
+  // last few cycles is already on its way to free one. A miss offered while nothing waits would
+  // leave its own answer stranded for the rest of the window.
   function automatic offer_t workload_next();
     offer_t item;
     int     cold_out = 0;
+    int     waiting = 0;
+    int     freeing = 0;
     foreach (u_scoreboard.outstanding[i])
-      if (!u_scoreboard.outstanding[i].hot)
+      if (!u_scoreboard.outstanding[i].hot) begin
         cold_out++;
+        if (u_l2.answer_age(cold_lines[u_scoreboard.outstanding[i].vpn]) >= 2)
+          waiting++;
+        if (u_scoreboard.cycle - u_scoreboard.outstanding[i].accepted < 5)
+          freeing++;
+      end
     foreach (offers[i])
-      if (!u_scoreboard.hot.exists({offers[i].asid, offers[i].vpn}))
+      if (!u_scoreboard.hot.exists({offers[i].asid, offers[i].vpn})) begin
         cold_out++;
+        freeing++;
+      end
     item.asid = ASID_A;
-    if (cold_out < WORKLOAD_MISSES && $urandom_range(15, 0) == 0 && cold_next < cold_pages.size()) begin
+    if ((cold_out < WORKLOAD_MISSES || waiting > freeing) && cold_next < cold_pages.size()) begin
       item.vpn = cold_pages[cold_next];
       cold_next++;
     end else begin
@@ -2975,11 +2992,69 @@ module zincite_itp_tb;
         tap_read_idcode("IDCODE during the workload");
     endtask
 
+    // Delta target regions, spread over four PDPT entries and two PDE-level sets so that their
+    // walks keep missing the four ways of those sets.
+    static function automatic bit [39:0] workload_target(int index);
+      int pdpt[4] = '{2, 3, 5, 6};
+      int pde[4] = '{100, 356, 101, 357};
+      int start = index / 16 % 8;
+      return vpn_at(3, 0, pdpt[index % 4], pde[index / 4 % 4], 128 + 32 * (start % 4) + 256 * (start / 4)) >> 5;
+    endfunction
+
+    // Trained tables: every cold leaf line names two target regions, slot 1 at confidence 3 and
+    // slot 2 at 2, and leaves slot 0 for learning. Line 0 of every target names another target.
+    // Deltas stay within 16 bits because sources and targets share PML4 entry 0 of PML5 entry 3.
+    static task automatic workload_tables();
+      bit [39:0] target[WORKLOAD_TARGETS];
+      bit [39:0] source;
+
+      for (int t = 0; t < WORKLOAD_TARGETS; t++) begin
+        target[t] = workload_target(t);
+        map_region(ASID_A, target[t]);
+      end
+      for (int t = 0; t < WORKLOAD_TARGETS; t++)
+        memory.set_payload(root_a, page_in(target[t], 0),
+                           slot(0, 2'd2, 16'(target[(t + 36) % WORKLOAD_TARGETS] - target[t])));
+
+      for (int c = 0; c < WORKLOAD_COLD; c++) begin
+        int        start = c % 8;
+        bit [44:0] page = vpn_at(3, 0, 4, 40 + c / 8, 128 + 32 * (start % 4) + 256 * (start / 4));
+        source = page >> 5;
+        map4k(ASID_A, page);
+        memory.set_payload(root_a, page,
+                           slot(1, 2'd3, 16'(target[2 * c % WORKLOAD_TARGETS] - source))
+                           | slot(2, 2'd2, 16'(target[(2 * c + 1) % WORKLOAD_TARGETS] - source)));
+        cold_pages.push_back(page);
+        cold_lines[page] = leaf_of(ASID_A, page);
+      end
+    endtask
+
+    // L2 reads of the PD lines of the cold and target pages, each a PDE-level miss.
+    static function automatic int unsigned workload_pde_reads();
+      bit [45:0]   lines [bit [45:0]];
+      int unsigned total = 0;
+      bit [51:0]   entry;
+      for (int t = 0; t < WORKLOAD_TARGETS; t++) begin
+        entry = memory.entry_of(root_a, page_in(workload_target(t), 0), 2);
+        lines[entry[51:6]] = entry[51:6];
+      end
+      foreach (cold_pages[c]) begin
+        entry = memory.entry_of(root_a, cold_pages[c], 2);
+        lines[entry[51:6]] = entry[51:6];
+      end
+      foreach (lines[line])
+        total += u_l2.reads_of_line(line);
+      return total;
+    endfunction
+
     static task automatic test_workload();
       bit [31:0]   prior[8];
       bit [31:0]   after[8];
       int unsigned taken;
       int unsigned produced;
+      int unsigned reads_prior;
+      int unsigned pde_prior;
+      longint      reads_held = 0;
       real         rate;
       realtime     load_start;
       realtime     load_end;
@@ -2989,13 +3064,13 @@ module zincite_itp_tb;
         hot_pages.push_back(vpn_at(2, 0, 0, 128 + i, i));
         map4k(ASID_A, hot_pages[i]);
       end
-      for (int j = 1; j < 16; j++)
-        map_region(ASID_A, vpn_at(2, 0, 0, j, 128) >> 5);
-      for (int pass = 0; pass < 8; pass++)
-        for (int j = 1; j < 16; j++)
-          cold_pages.push_back(vpn_at(2, 0, 0, j, 128 + pass));
       for (int page = 0; page < 256; page++)
         map4k(ASID_A, vpn_at(2, 0, 0, 16 + page / 128, 128 + page % 128));
+      workload_tables();
+
+      // lookahead, delta walks and learning on, at the reset thresholds
+      set_ctrl(1'b1, 1'b1, 1'b1);
+      set_tune(2'd2, 2'd3, 4'(NUM_WALKERS - 2));
 
       u_l2.latency_min = WORKLOAD_LATENCY;
       u_l2.latency_max = WORKLOAD_LATENCY;
@@ -3007,6 +3082,8 @@ module zincite_itp_tb;
         u_scoreboard.mark_hot(ASID_A, hot_pages[i]);
       redirect(4'd1);
       snapshot(prior);
+      reads_prior = u_l2.reads_total;
+      pde_prior = workload_pde_reads();
 
       // load window
       fetch_on = 1'b1;
@@ -3022,7 +3099,10 @@ module zincite_itp_tb;
       load_start = $realtime;
       taken = u_scoreboard.accepted;
       workload_on = 1'b1;
-      wait_cycles(WORKLOAD_WINDOW);
+      repeat (WORKLOAD_WINDOW) begin
+        @(posedge core_clk);
+        reads_held += u_l2.outstanding();
+      end
       rate = real'(u_scoreboard.accepted - taken) / real'(WORKLOAD_WINDOW);
       load_end = $realtime;
       workload_on = 1'b0;
@@ -3044,12 +3124,16 @@ module zincite_itp_tb;
       $display("FIGURE requests_per_cycle %0.3f", rate);
       $display("FIGURE hit_latency_max %0d", u_scoreboard.hit_latency_max);
       $display("FIGURE walks_outstanding_max %0d", u_l2.reads_outstanding_max);
+      $display("FIGURE reads_outstanding_mean %0.2f", real'(reads_held) / real'(WORKLOAD_WINDOW));
+      $display("FIGURE l2_reads %0d", u_l2.reads_total - reads_prior);
+      $display("FIGURE pde_level_misses %0d", workload_pde_reads() - pde_prior);
       $display("FIGURE fills_written %0d", produced - (after[5] - prior[5]));
       $display("FIGURE fills_dropped %0d", after[5] - prior[5]);
       $display("FIGURE walks_demand %0d", after[2] - prior[2]);
       $display("FIGURE walks_lookahead %0d", after[3] - prior[3]);
       $display("FIGURE walks_delta %0d", after[4] - prior[4]);
       $display("FIGURE merges_sent %0d", after[6] - prior[6]);
+      $display("FIGURE merges_dropped %0d", after[7] - prior[7]);
       $display("FIGURE load_start_ns %0d", longint'(load_start));
       $display("FIGURE load_end_ns %0d", longint'(load_end));
       $display("FIGURE idle_start_ns %0d", longint'(idle_start));
