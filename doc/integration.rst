@@ -1,0 +1,277 @@
+Zincite-ITP integration notes
+=============================
+
+``zincite_itp`` is a flat ASAP7 hard block with 12 SRAM macros and 83,770
+standard cells after the hold ECO. Its die is 150.714 x 224.640 um, with the
+core 2.16 um inside each edge, and its core clock runs at 900 MHz. The
+behaviour at the ports is given in the Zincite-ITP interface, and the budgets
+and margins are derived in the Zincite-ITP specification. Measured figures
+come from the layout that commit db487f4 builds, each with the run record
+that made it, and later runs will replace them.
+
+Clocks
+------
+
+Each clock is created on its port in every mode, and the three are
+asynchronous to each other. Every crossing between them is synchronized inside
+the block, and the chip therefore needs no phase or frequency relation.
+
+============ ============================================= ======================================
+clock        period                                        driven by
+============ ============================================= ======================================
+``core_clk`` 1.111 ns (900 MHz), 4.0 ns (250 MHz) in shift the core clock, and the tester in shift
+``fab_clk``  2.0 ns (500 MHz)                              the AHB-Lite fabric
+``tck``      40 ns (25 MHz)                                the chip's IEEE 1149.1 test access
+============ ============================================= ======================================
+
+The constraints take a setup uncertainty of 3% of each period, a hold
+uncertainty of 8 ps and 5% OCV early and late on cells and nets at every
+corner. In functional mode the core clock reaches the registers 340 to 384 ps
+after its pin at SS, with group means of 346.1 to 360.9 ps (run record Own
+checks on the final layout, section Utilization, clock skew and insertion
+delay). The chip's timing must take that arrival, not the pin, as the block's
+clock edge, because the port budgets below count from it.
+
+========== ============= =========== ========== ======================= ================
+mode       ``test_mode`` ``scan_en`` core clock group clocks            fabric flops on
+========== ============= =========== ========== ======================= ================
+func       0             0           1.111 ns   undelayed               ``fab_clk``
+shift      1             1           4.0 ns     delay line taps         ``clk_g[3]``
+capture    1             0           1.111 ns   undelayed               ``clk_g[3]``
+mbist      0             0           1.111 ns   undelayed               ``fab_clk``
+========== ============= =========== ========== ======================= ================
+
+Stagger in shift
+~~~~~~~~~~~~~~~~
+
+The registers fall into four stagger groups by unit. G0 is the walker pool, G1
+the prefetch TLB, G2 the walk cache and the L2 port, and G3 the scanner, the
+delta engine, the registers, MBIST and the clock and reset logic, with the
+370 fabric flops in test mode. A delay line of three segments, each of four
+``HB4xp67_ASAP7_75t_L``, gives four taps of the core clock. One group mux per
+group selects its tap while ``test_mode`` and ``scan_en`` are both high, and
+the undelayed clock otherwise. G0 passes through a mux as well, which gives
+all four groups the same cell delay. The arrivals below are the late rising
+edges at the mux outputs without derate (``make check-stagger``, run record
+Own checks on the final layout). The check fails a step at SS more than 10%
+away from 250 ps.
+
+====== ======== ======== ======== ======== ===================
+corner G0 (ps)  G1 (ps)  G2 (ps)  G3 (ps)  steps (ps)
+====== ======== ======== ======== ======== ===================
+SS     118.5    354.7    615.7    862.1    236.2, 261.0, 246.4
+TT     83.8     250.4    431.5    603.8    166.6, 181.1, 172.3
+FF     63.7     193.7    331.5    464.4    130.0, 137.8, 132.9
+====== ======== ======== ======== ======== ===================
+
+The group muxes and the fabric clock mux are plain AND-OR cells without glitch
+protection. ``scan_en`` must therefore change only while ``core_clk`` is
+stopped low, and ``test_mode`` only while every clock is stopped.
+
+Scan timing for the tester
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has 16 chains of 934 to 935 flops, ``scan_in[i]`` to
+``scan_out[i]``. Each chain runs from G3 to G0 and starts with a lockup latch
+(``scan_lockup_i``, a ``DLLx1_ASAP7_75t_L``) that is transparent while the
+undelayed ``core_clk`` is low. The tester shifts at 250 MHz (4 ns) and
+launches ``scan_in`` from the rising edge of the undelayed clock. A new bit
+passes the latch at the falling edge 2 ns later, after the first G3 flop has
+taken the previous bit.
+
+The shift constraints give ``scan_in`` and ``scan_out`` 2.0 ns of the 4.0 ns
+period, with a minimum of 0, counted from the clock pin of ``scan_lockup_0``.
+The sixteen latches hang on one buffer at the top of the clock tree, and their
+clocks arrive 84 to 100 ps after the pin at SS and within 16 ps of each other
+(run record Stagger root, lockup latch clock and shift-mode repair). Each
+``scan_out`` is launched by the last G0 flop of its chain. Every flop passes
+its bit on from QN, so a chain of odd length inverts, and the chain definition
+file gives each chain's polarity.
+
+Capture runs at 1.111 ns with every group on the undelayed clock. In test
+mode the core and fabric reset synchronizers pass their pins straight through,
+so the patterns control ``core_rst_n`` and ``fab_rst_n``. The TAP and the SRAM
+macros are not on the chains. In shift the SRAM wrappers stop the macro
+clocks, and the macros are tested by March C- through the TAP. The zero-delay
+shift simulation of the final netlist flushed all 16 chains (``make
+scan-sim``, run record Own checks on the final layout), but no timed
+simulation changes ``scan_in`` at the undelayed edge yet.
+
+Resets
+------
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through a two-stage synchronizer clocked in that domain. Behind the
+synchronizers the scan flops reset synchronously, because the kit's scan
+flops have no reset pin. The core and fabric clocks must therefore run while
+their resets are held. Any one domain can be reset while the others run, and
+the interface, section Resets, gives what each reset does at every port.
+
+============== ================================= ================== =====================
+reset          synchronizer clock                in test mode       resets
+============== ================================= ================== =====================
+``core_rst_n`` ``clk_g[3]``                      taken from the pin core domain, MBIST
+``fab_rst_n``  ``fab_clk``, ``clk_g[3]`` in test taken from the pin AHB-Lite registers
+``trst_n``     ``tck``                           synchronized       TAP, asynchronously
+============== ================================= ================== =====================
+
+Every core-domain ready falls at the first ``core_clk`` edge after
+``core_rst_n`` falls, and the ports stay closed until the L2 flush handshake
+has ended. A fabric reset holds ``ahb_hreadyout`` low until the third
+``fab_clk`` edge after ``fab_rst_n`` rises, which departs from the AHB-Lite
+convention of a high HREADYOUT in reset.
+
+L2 flush handshake
+~~~~~~~~~~~~~~~~~~
+
+The L2 keeps running through a core reset, and the block reuses its walker IDs
+(``l2_req_id``) afterwards. The four-phase handshake keeps a line read before
+the reset from reaching a walk started after it:
+
+1. ``l2_flush_req`` rises at the first ``core_clk`` edge after ``core_rst_n``
+   falls.
+2. The L2 drops every read the block sent before, answers none of them, and
+   raises ``l2_flush_ack``. Merges it already accepted stand.
+3. Once the reset synchronizer has released and the ack is seen high,
+   ``l2_flush_req`` falls.
+4. The L2 lowers ``l2_flush_ack``, and the core logic leaves reset at the
+   second ``core_clk`` edge after the ack is low at the pin.
+
+``l2_flush_ack`` must be low whenever ``l2_flush_req`` has been low, and it may
+rise while ``core_rst_n`` is still low. If the reset falls again during the
+handshake, the request rises again or stays high, and the L2 keeps the ack
+high until the request falls.
+
+Port budgets
+------------
+
+The constraints set every input and output delay through ``port_budget`` in
+``constraints/budgets.tcl``, from the mean clock arrival at the registers
+behind the ports (after the tree, a reference pin at that arrival at each
+corner). A budget is thus the outside share of the period, counted from the
+edge as the block's registers see it. The maximum delay is the budget and the
+minimum is 0 in every mode. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and
+outputs carry 6 fF. Every input is registered next to its pin and every output
+comes from a flop.
+
+================================================== ============ ====================== ====================
+ports                                              clock        outside                modes
+================================================== ============ ====================== ====================
+``ftq_*``, ``redir_*``                             ``core_clk`` 500 ps                 func, capture, mbist
+``itlb_*``                                         ``core_clk`` 445 ps                 func, capture, mbist
+``l2_*``                                           ``core_clk`` 610 ps                 func, capture, mbist
+``ahb_*``, ``fab_rst_n``                           ``fab_clk``  1.0 ns                 func, mbist
+``ahb_*``, ``fab_rst_n``                           ``core_clk`` 555.5 ps, half period  capture
+``core_rst_n``, ``test_mode``, ``scan_en``,        ``core_clk`` 555.5 ps, half period  func, capture, mbist
+``scan_in``, ``scan_out``
+``tms``, ``tdi``, ``trst_n``                       ``tck``      20 ns                  every mode
+``tdo``, from the falling edge                     ``tck``      20 ns                  every mode
+every port but the TAP's                           see below    2.0 ns                 shift
+================================================== ============ ====================== ====================
+
+After uncertainty the block keeps 578 ps for ``ftq_`` and ``redir_``, 633 ps
+for ``itlb_``, 468 ps for ``l2_`` and 940 ps for ``ahb_`` (the specification,
+section Timing budgets at the slow corner). With a minimum of 0, hold at the
+boundary is met only while the chip's flops on these paths are clocked with
+the block's registers.
+
+In shift the test and scan ports count from the clock pin of
+``scan_lockup_0``, as given under Scan timing for the tester. Every other port
+counts from the generated clock of the stagger group behind it
+(``core_clk_g0`` to ``core_clk_g3``). An input that reaches several groups
+counts from the latest, and an output from the earliest, because hold binds
+and the 4 ns period leaves room for setup. A port with no register behind it
+counts from G3.
+
+Pins
+----
+
+``flow/pins.tcl`` assigns each port group to an edge region, and the pin
+placer chooses the order inside a region, so the positions of a build are
+those of its abstract LEF. Pins stay 2.16 um clear of the corners of the die.
+Signals are routed on M2 to M7 inside the block, and M8 and M9 carry power
+only.
+
+====== ======================================================== ==== ======
+edge   ports                                                    pins layers
+====== ======================================================== ==== ======
+west   ``itlb_*``, from the core's south end to 14 um above the 284  M4, M6
+       prefetch-TLB macros
+west   ``ftq_*``, ``redir_*``, north of the ITLB pins           103  M4, M6
+east   ``l2_*``, over the whole edge                            676  M4, M6
+south  ``ahb_*`` (106), test and scan (34), TAP (5), clocks and 149  M5, M7
+       resets (4)
+north  none                                                     0
+====== ======================================================== ==== ======
+
+Power grid and bumps
+--------------------
+
+``flow/grid.tcl`` builds the grid. M1 rails with M2 followpins carry the
+cells, straps on M5, M6 and M7 connect them and the macros' M4 supply pins,
+and M8 and M9 form a mesh of 2 um straps, VDD and VSS alternating every 4 um.
+The M8 and M9 straps are the supply pins of the abstract LEF.
+
+The bumps lie on a 50 um checkerboard, VDD where column plus row is even, with
+a 16 um pad. One column runs down the channel of the PDE-level macros and one
+row across the middle of the prefetch-TLB macros, so that each group of
+macros has a bump of each rail nearby. On the current die this gives 15
+bumps, 8 of VDD and 7 of VSS, in columns at x = 32.691, 82.691 and 132.691 um
+and rows at y = 16.360, 66.360, 116.360, 166.360 and 216.360 um.
+
+Each bump feeds its rail at three points on each M9 strap of that rail under
+its pad, 48 points of VDD and 42 of VSS. ``make bump-feeds`` writes them, and
+the ``[power]`` section of ``signoff/zincite_itp.toml`` lists them as the
+only sources. The IR figures below are therefore counted from the bumps. The
+limit of 2.4% of 0.7 V (16.8 mV) per rail at full-load power belongs to the
+block alone. The drop above the bumps, in the bumps and the package, is the
+chip's to add on top of it.
+
+============================== ============ ============ ======================================
+workload and analysis          VDD (mV)     VSS (mV)     run record
+============================== ============ ============ ======================================
+full load, sign-off            5.77 (0.82%) 5.09 (0.73%) Third whole sign-off run
+full load, ``make ir-maps``    6.49 (0.93%) 5.81 (0.83%) Own checks on the final layout
+shift, ``make check-shift-ir`` 2.74         2.19         Own checks on the final layout
+============================== ============ ============ ======================================
+
+Sign-off's figures are at the full-load power that the same run measured,
+37.767 mW. All three rows
+rest on the estimated macro power below, and runs of later layouts will
+replace them.
+
+Views for the chip
+------------------
+
+``make views`` builds the views into ``build/views/`` from the final layout:
+
+- the GDS of the block
+- an abstract LEF, with the power pins on M8 and M9
+- Liberty timing models at SS, TT and FF
+- the final scan netlist
+- the SPEF of the routed layout
+- the SDC of each mode (func, shift, capture, mbist)
+- the scan chain definition file, whose format is given in the document
+  Hand-off views
+
+Estimates
+---------
+
+Two inputs to the figures above are estimates, and they stay in the views:
+
+- The SRAM macros have typical views only. Every mode's constraints derate
+  them by 10%, early and late, at every corner, and their 218 ps
+  clock-to-output counts as 240 ps late (the specification, section Timing
+  budgets at the slow corner). Paths through the macros are estimates at
+  every corner, in the timing reports and the Liberty models alike.
+- Macro power is the specification's, not measured. The ``[power]`` section
+  sets ``macro_mw`` to 3.0 mW per ``fakeram_256x64`` and 2.0 mW per
+  ``fakeram7_128x64``, and sign-off reads copies of the macro Liberty without
+  their power tables (``make macro-views``), so that no macro is counted
+  twice. The shift IR check takes 0.3 mW per macro. Power and every IR figure
+  are estimates.
+
+The block is not signed off. The third whole sign-off run ended SIGNOFF FAIL,
+and no whole run has judged the changes made since. The skew inside groups G1
+and G2 is 35.7 and 33.5 ps at SS against the 30 ps of the timing budget
+(``make check-clock-tree``).
