@@ -6,7 +6,7 @@ SIGNOFF := signoff run signoff/zincite_itp.toml
 SIGNOFF_OUT := build/signoff
 SIM := build/sim
 
-.PHONY: all sim bench mutants early vt vt-case docs ci ci-function ci-layout signoff clean-signoff
+.PHONY: all sim bench mutants early vt vt-case vt-final docs ci ci-function ci-layout ci-layout-checks signoff
 
 .DEFAULT_GOAL := all
 
@@ -54,7 +54,32 @@ ci:
 ci-function: bench
 	$(MAKE) mutants
 
+# The early run's constraint audit is the longest step, so it starts as soon
+# as the placement exists.
 ci-layout: vt-case check-layout-case docs
 	$(MAKE) global
+	$(MAKE) -j2 early ci-layout-checks
+
+ci-layout-checks:
 	$(MAKE) vt ci-gate ci-gate-case equiv check-layout
-	$(MAKE) early
+
+# WHOLE SIGN-OFF
+# Every stage to the GDS, the whole sign-off run alone at a pinned job
+# count, then every project script on the final layout. Each part runs even
+# when an earlier one fails, and the target fails when any of them did.
+SIGNOFF_JOBS ?= 4
+PROJECT_CHECKS := vt-final check-chains scan-sim sim-four-state check-xprop check-mbist-netlist \
+    check-idle-power check-shift-ir ir-maps check-stagger check-clock-tree
+
+vt-final: $(FLOW)/7_eco.v
+	python3 scripts/vt_share.py $(FLOW)/7_eco.v
+
+signoff:
+	$(MAKE) gds macro-views
+	@status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
+	exit $$status
