@@ -1,6 +1,7 @@
 include flow/flow.mk
 include flow/ci.mk
 include flow/checks.mk
+include flow/views.mk
 
 SIGNOFF := signoff run signoff/zincite_itp.toml
 SIGNOFF_OUT := build/signoff

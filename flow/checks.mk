@@ -167,13 +167,14 @@ MBIST_CASE_DIR = $(CHECK_DIR)/mbist_case
 define mbist_files
 	$(call netlist_copy,$(1))
 	printf '%s\n' $(FLOW)/sim/cells.v $(1)/extra_cells.v $(1)/netlist.v $(2) scripts/mbist_tap_tb.sv > $(1)/files.f
+	$(call netlist_header,$(CHECK_NETLIST),$(1)/mbist.log)
 endef
-mbist_run = $(CHECK_SIM_CMD) -f $(1)/files.f --top mbist_tap_tb > $(1)/mbist.log 2>&1
+mbist_run = $(CHECK_SIM_CMD) -f $(1)/files.f --top mbist_tap_tb >> $(1)/mbist.log 2>&1
 
 check-mbist-netlist: $(CHECK_NETLIST) $(FLOW)/sim/cells.v scripts/mbist_tap_tb.sv scripts/netlist_sim_prep.py $(SRAM_MODELS)
 	$(call mbist_files,$(MBIST_DIR),$(SRAM_MODELS))
-	$(call mbist_run,$(MBIST_DIR)) || (grep "^mbist:" $(MBIST_DIR)/mbist.log || tail -20 $(MBIST_DIR)/mbist.log; exit 1)
-	@grep "^mbist:" $(MBIST_DIR)/mbist.log
+	$(call mbist_run,$(MBIST_DIR)) || (grep "^netlist:\|^mbist:" $(MBIST_DIR)/mbist.log || tail -20 $(MBIST_DIR)/mbist.log; exit 1)
+	@grep "^netlist:\|^mbist:" $(MBIST_DIR)/mbist.log
 
 # A 256x64 model with a stuck bit must fail all four 256x64 macros.
 check-mbist-netlist-case: $(CHECK_NETLIST) $(FLOW)/sim/cells.v scripts/mbist_tap_tb.sv scripts/netlist_sim_prep.py tests/cases/fakeram_256x64_stuck_bit.sv

@@ -155,6 +155,10 @@ $(FLOW)/sim/cells.v: $(CELL_LIBS)
 
 SCAN_NETLIST ?= $(FLOW)/7_eco.v
 
+# Each simulation log starts with the netlist that it ran, by path and checksum.
+# $(1) netlist, $(2) log
+netlist_header = printf 'netlist: %s sha256 %s\n' $(1) $$(sha256sum < $(1) | cut -d' ' -f1) > $(2)
+
 $(FLOW)/7_eco.v: $(FLOW)/7_eco.odb
 
 $(FLOW)/5_1_chains.v: $(FLOW)/5_1_chains.odb flow/netlist.tcl
@@ -168,13 +172,15 @@ endef
 
 scan-sim: $(SCAN_NETLIST) $(FLOW)/sim/cells.v scripts/scan_sim_prep.py $(SCAN_SIM_FILES)
 	$(call scan_sim,$(FLOW)/sim)
-	$(PINNED) $(SIM_CMD) -f $(FLOW)/sim/files.f -I $(FLOW)/sim --top scan_shift_tb > $(LOGS)/scan_sim.log 2>&1 || (tail -20 $(LOGS)/scan_sim.log; exit 1)
-	@grep "^scan shift:" $(LOGS)/scan_sim.log
+	$(call netlist_header,$(SCAN_NETLIST),$(LOGS)/scan_sim.log)
+	$(PINNED) $(SIM_CMD) -f $(FLOW)/sim/files.f -I $(FLOW)/sim --top scan_shift_tb >> $(LOGS)/scan_sim.log 2>&1 || (tail -20 $(LOGS)/scan_sim.log; exit 1)
+	@grep "^netlist:\|^scan shift:" $(LOGS)/scan_sim.log
 
 # A netlist with one scan link cut must fail on that chain.
 scan-sim-case: $(SCAN_NETLIST) $(FLOW)/sim/cells.v scripts/scan_sim_prep.py $(SCAN_SIM_FILES)
 	$(call scan_sim,$(FLOW)/sim_case,--cut tests/cases/scan_cut_link.txt)
-	! $(PINNED) $(SIM_CMD) -f $(FLOW)/sim_case/files.f -I $(FLOW)/sim_case --top scan_shift_tb > $(LOGS)/scan_sim_case.log 2>&1
+	$(call netlist_header,$(SCAN_NETLIST),$(LOGS)/scan_sim_case.log)
+	! $(PINNED) $(SIM_CMD) -f $(FLOW)/sim_case/files.f -I $(FLOW)/sim_case --top scan_shift_tb >> $(LOGS)/scan_sim_case.log 2>&1
 	@grep -q "chain $$(cut -d' ' -f1 tests/cases/scan_cut_link.txt) does not shift" $(LOGS)/scan_sim_case.log
 	@echo "scan shift simulation fails the cut chain"
 
