@@ -3,15 +3,14 @@ set views $::env(VIEWS)
 set corner $::env(CORNER)
 
 # LIBRARIES OF ONE CORNER
-# The SRAMs have one typical view, read at every corner.
-foreach vt {LVT SLVT RVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-        if {[llength $found] != 1} { error "views: [llength $found] Liberty files of $group $vt at $corner" }
-        read_liberty [lindex $found 0]
-    }
+# The cell libraries of the flow's SS set, at the named corner. The SRAMs
+# have one typical view, read at every corner.
+foreach lib $slow_libs {
+    set master [file rootname [file tail $lib]]
+    if {$master ni $macro_masters} { set lib [string map [list _SS_ _${corner}_] $lib] }
+    if {![file exists $lib]} { error "views: no Liberty $lib" }
+    read_liberty $lib
 }
-foreach master $macro_masters { read_liberty $platform/lib/NLDM/$master.lib }
 read_db $build/7_eco.odb
 set_thread_count $threads
 
