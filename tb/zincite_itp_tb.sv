@@ -24,9 +24,9 @@ module zincite_itp_tb;
     trst_n = 1'b0;
   end
 
-  // Capture mode is set before the first clock edge and held.
+  // Test mode is set before the first clock edge and held.
   initial
-    test_mode = $test$plusargs("test=capture");
+    test_mode = $test$plusargs("test=capture") || $test$plusargs("test=shift");
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -406,6 +406,24 @@ module zincite_itp_tb;
       #3.0;
       trst_n = !tap_reset_on;
     end
+
+  // SCAN DRIVERS
+  // scan_en follows its request a quarter period after a falling edge, which at the shift period
+  // is a time when every group clock is low. scan_in toggles just after each rising edge while
+  // asked to.
+  bit scan_shift_on = 1'b0;
+  bit scan_toggle_on = 1'b0;
+
+  always @(negedge core_clk)
+    if (scan_en != scan_shift_on) begin
+      #(period_ns * 0.25);
+      scan_en = scan_shift_on;
+    end
+
+  always @(posedge core_clk) begin
+    #0.1;
+    scan_in = scan_toggle_on ? ~scan_in : '0;
+  end
 
   // FETCH TARGET QUEUE DRIVER
   bit [3:0] epoch = 4'd0;
@@ -1004,6 +1022,7 @@ module zincite_itp_tb;
       held_results();
       read_order();
       last_free_walker();
+      held_walker_release();
       cam_replacement();
       pde_lru();
       pde_victims();
@@ -1101,6 +1120,7 @@ module zincite_itp_tb;
       send_context(ASID_A, root_a);
       fill_buffer_positions();
       way_choice();
+      pde_fill_tree();
     endtask
 
     // R1: two ASIDs map one VA to different PPNs, with a context switch while a walk of the
@@ -2587,6 +2607,28 @@ module zincite_itp_tb;
       fast_l2(20);
     endtask
 
+    // A fill points the PDE-level tree away from its own way, at the root and in its pair. In
+    // every set, after four fills, hits on ways 1 and 3 leave both pairs and the root pointing at
+    // their lower way. Four new tags then fill ways 0, 2, 1 and 3 in turn, and the probes must
+    // find the first two, which a fill that left any of the three bits alone would have evicted.
+    static task automatic pde_fill_tree();
+      fast_l2(2);
+      cached_invalidate(INV_ALL, '0);
+      for (int tag = 0; tag < 4; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), $sformatf("PDE-level fill, set %0d", set));
+      for (int tag = 1; tag < 4; tag += 2)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), $sformatf("PDE-level touch, set %0d", set));
+      for (int tag = 4; tag < 8; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), $sformatf("PDE-level fill after the touches, set %0d", set));
+      for (int tag = 4; tag < 6; tag++)
+        for (int set = 0; set < 128; set++)
+          cached_walk(ASID_A, pde_region(tag, set), $sformatf("PDE-level probe of a new tag, set %0d", set));
+      fast_l2(20);
+    endtask
+
     // PDE-level valid bits in every set and way against each kind of invalidation. After an
     // invalidation of all every way is probed, and each ASID sweep finds two ways per set of its
     // own ASID and two of the other.
@@ -2788,6 +2830,100 @@ module zincite_itp_tb;
       fast_l2(20);
     endtask
 
+    // A walker whose result waits for a response slot past its linger is free once the result
+    // leaves. Six demands take every walker, with their leaf lines held in the L2, a second request
+    // joins the walk of one walker, and a seventh demand waits in the demand queue. With the
+    // response port closed, eight hits take every slot that requests may use, so the walk's first
+    // answer takes the last slot and its second waits. The port opens long after the linger has
+    // run out, and the waiting demand must then read the L2 on that walker within RELEASE_READ
+    // cycles. Each walker in turn is the one released, and the port opens at four delays two
+    // cycles apart, since a linger count that restarted would free the walker only in every
+    // eighth cycle.
+    localparam int RELEASE_READ = 16;      // 8 from start to the read pin, the rest for the slot and the queue head
+
+    static task automatic held_walker_release();
+      bit [44:0] hot = vpn_at(43, 2, 1, 0, 3);
+      longint    slowest = 0;
+      fast_l2(4);
+      map4k(ASID_A, hot);
+      expect_walk(ASID_A, hot, -1, "warm a page for the held walker release");
+      for (int delay = 0; delay < 8; delay += 2) begin
+        bit [44:0] warm = vpn_at(43, 2, 0, delay, 511);
+        map4k(ASID_A, warm);
+        expect_walk(ASID_A, warm, -1, "warm a region for the held walker release");
+        for (int walker = 0; walker < NUM_WALKERS; walker++) begin
+          bit [44:0] page[7];
+          int        start = u_l2.id_log.size();
+          int        waited = 0;
+          longint    opened;
+          bit [44:0] joined = '0;
+          for (int i = 0; i < 7; i++) begin
+            page[i] = vpn_at(43, 2, 0, delay, 8 * (7 * walker + i));
+            map4k(ASID_A, page[i]);
+          end
+
+          // every walker reads a leaf line
+          u_l2.hold_all = 1'b1;
+          for (int i = 0; i < 6; i++)
+            offer(ASID_A, page[i]);
+          while (u_l2.id_log.size() < start + 6 && waited < 200) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          if (u_l2.id_log.size() < start + 6) begin
+            bench_fail($sformatf("held walker release %0d: %0d of 6 demands read the L2", walker,
+                                 u_l2.id_log.size() - start));
+            u_l2.hold_all = 1'b0;
+            drain("held walker release");
+            continue;
+          end
+          for (int k = start; k < start + 6; k++)
+            if (u_l2.id_log[k] != walker)
+              u_l2.hold_lines.push_back(u_l2.line_log[k]);
+            else
+              for (int i = 0; i < 6; i++)
+                if (leaf_of(ASID_A, page[i]) == u_l2.line_log[k])
+                  joined = page[i];
+
+          // a join, a demand waiting for a walker, and hits in every slot they may take
+          offer(ASID_A, joined);
+          offer(ASID_A, page[6]);
+          wait_cycles(12);
+          rsp_ready_pct = 0;
+          for (int i = 0; i < 10; i++)
+            offer(ASID_A, hot);
+          wait_cycles(24);
+
+          // the walk finishes and its result waits past the linger
+          start = u_l2.id_log.size();
+          u_l2.hold_all = 1'b0;
+          wait_cycles(40 + delay);
+          if (u_l2.id_log.size() != start)
+            bench_fail($sformatf("held walker release %0d: the waiting demand read the L2 before its response port opened",
+                                 walker));
+          rsp_ready_pct = 100;
+          opened = cycle;
+          waited = 0;
+          while (u_l2.id_log.size() == start && waited < 200) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          if (u_l2.id_log.size() == start)
+            bench_fail($sformatf("held walker release %0d: the waiting demand never read the L2", walker));
+          else if (u_l2.id_log[start] != walker || cycle - opened > RELEASE_READ)
+            bench_fail($sformatf("held walker release %0d, delay %0d: the waiting demand read the L2 on walker %0d %0d cycles after the response port opened, expected walker %0d within %0d",
+                                 walker, delay, u_l2.id_log[start], cycle - opened, walker, RELEASE_READ));
+          else
+            slowest = (cycle - opened > slowest) ? cycle - opened : slowest;
+          u_l2.hold_lines.delete();
+          drain("held walker release");
+        end
+      end
+      $display("held walker release: the waiting demand read the L2 at most %0d cycles after the response port opened",
+               slowest);
+      fast_l2(20);
+    endtask
+
     // Results held in the walkers keep their own size. Five 2 MB walks and one 4 KB walk finish
     // while hits held back take every response slot, and the 4 KB leaf line arrives last. The 4 KB
     // walk goes first in one round and last in the other.
@@ -2922,6 +3058,87 @@ module zincite_itp_tb;
       fast_l2(20);
     endtask
 
+    // Shift mode (test_mode and scan_en high) at the shift period: every stagger group takes its
+    // delay-line tap. The RTL has no chains, so its flops still take their D inputs, and a core
+    // reset pulsed in shift must raise l2_flush_req and complete the flush handshake on the tap
+    // clocks. Once the layout has stitched the chains, scan_out carries them instead, so there
+    // every chain must pass the alternating scan_in, and both resets then clear what it shifted in.
+    localparam int  CHAIN_FLUSH = 1024;    // cycles, above the longest chain
+    localparam real SHIFT_PERIOD = 4.0;    // ns
+
+    static task automatic set_shift(bit on);
+      scan_shift_on = on;
+      while (scan_en !== on)
+        @(posedge core_clk);
+      wait_cycles(2);
+    endtask
+
+    static task automatic test_shift();
+      bit [44:0] page = vpn_at(28, 0, 0, 1, 0);
+      real       func_period = period_ns;
+      bit [15:0] seen = '0;
+      bit [15:0] toggled = '1;
+      bit [15:0] last = '0;
+      int        waited = 0;
+
+      map4k(ASID_A, page);
+      drain("before shift");
+      wait_cycles(10);
+      monitors_on = 1'b0;
+      period_ns = SHIFT_PERIOD;
+      wait_cycles(2);
+      scan_toggle_on = 1'b1;
+      set_shift(1'b1);
+      for (int i = 0; i < CHAIN_FLUSH; i++) begin
+        @(posedge core_clk);
+        #0.3;
+        seen |= scan_out;
+        if (i >= CHAIN_FLUSH - 64)
+          toggled &= scan_out ^ last;
+        last = scan_out;
+      end
+      scan_toggle_on = 1'b0;
+
+      if (seen == '0) begin
+        monitors_on = 1'b1;
+        pulse_core_reset(3);
+        set_shift(1'b0);
+        period_ns = func_period;
+        send_context(ASID_A, root_a);
+        expect_walk(ASID_A, page, 5, "walk after a core reset in shift mode");
+        expect_hit(ASID_A, page, "hit after a core reset in shift mode");
+        return;
+      end
+
+      // stitched chains
+      if (toggled != '1)
+        bench_fail($sformatf("shift: scan_out bits %b did not follow the alternating scan_in", ~toggled));
+      else
+        $display("shift: all 16 chains pass the alternating scan_in to scan_out");
+      core_reset_on = 1'b1;
+      fab_reset_on = 1'b1;
+      while (core_rst_n !== 1'b0 || fab_rst_n !== 1'b0)
+        @(posedge core_clk);
+      set_shift(1'b0);
+      period_ns = func_period;
+      wait_cycles(10);
+      model.set_context(12'h000, 40'h0);
+      model.forget_record();
+      fab_in_reset = 1'b1;
+      monitors_on = 1'b1;
+      core_reset_on = 1'b0;
+      fab_reset_on = 1'b0;
+      while ((core_in_reset || itlb_req_ready !== 1'b1) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        bench_fail("shift: itlb_req_ready never rose after the resets that followed the chain flush");
+      fab_in_reset = 1'b0;
+      send_context(ASID_A, root_a);
+      expect_walk(ASID_A, page, 5, "walk after the chain flush and the resets");
+    endtask
+
     // Capture mode (test_mode high, scan_en low): the reset pins act without synchronizers and the
     // registers run on core_clk. Walks, hits, registers and a core reset behave as in func mode.
     static task automatic test_capture();
@@ -2948,6 +3165,7 @@ module zincite_itp_tb;
       expect_walk(ASID_A, page[0], 5, "walk after a core reset in capture mode");
       expect_walk(ASID_A, page[2], 1, "PDE-level hit after a core reset in capture mode");
       reg_expect(REG_CTRL, 32'h0, "CTRL kept by a core reset in capture mode");
+      test_shift();
     endtask
 
     static task automatic workload_fetch();
@@ -3091,6 +3309,9 @@ module zincite_itp_tb;
       "regs_mbist":    bench::test_regs_mbist();
       "stress":        bench::test_stress();
       "capture":       bench::test_capture();
+      "shift":         bench::test_shift();
+      "walker_release": bench::held_walker_release();
+      "pde_fill_tree": bench::pde_fill_tree();
       default:         bench_fail($sformatf("unknown test %s", test_name));
     endcase
     bench::drain("end of the test");
