@@ -114,11 +114,16 @@ repair_clock_nets
 # Each macro clock gate moves up the register tree until the macro clock
 # leads the mean register arrival by the lead. The macros' input hold is
 # then met without buffers, and the read cycle gains the same time.
+# The gates must not hang on a net of the built tree: their pins and the wire
+# to them slowed every register below that net by up to 30 ps, and nothing
+# balances the tree again. The gates that chose a net take a copy of its
+# driver instead, beside it and on the same input, so they switch with it.
 set ::clock_tree_built 1
 set target [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead}]
 proc middle_arrival {pin} {
     expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
 }
+set hangers {}
 dict for {name net} $macro_clocks {
     set macro_pin [get_pins $name/clk]
     set gate ""
@@ -134,8 +139,33 @@ dict for {name net} $macro_clocks {
         if {$arrival + $offset <= $target} break
         set choice [[[$driver getInst] findITerm A] getNet]
     }
-    $gate_pin disconnect
-    $gate_pin connect $choice
+    if {$choice ne [$gate_pin getNet]} { dict lappend hangers [$choice getName] $gate_pin }
+}
+
+set copies 0
+dict for {net_name gate_pins} $hangers {
+    set choice [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$choice getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "macro clock: [llength $gate_pins] gates hang on $net_name, whose driver is no buffer"
+        set branch $choice
+    } else {
+        set copy [odb::dbInst_create $block [$driver getMaster] macro_clock_buffer_$copies]
+        lassign [$driver getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        set branch [odb::dbNet_create $block macro_clock_$copies]
+        $branch setSigType CLOCK
+        [$copy findITerm Y] connect $branch
+        puts "macro clock: [$copy getName] beside [$driver getName] drives [llength $gate_pins] gates"
+        incr copies
+    }
+    foreach gate_pin $gate_pins {
+        $gate_pin disconnect
+        $gate_pin connect $branch
+    }
 }
 foreach name [dict keys $macro_clocks] {
     puts [format "macro clock %s %.1f ps, target %.1f ps" $name [middle_arrival [get_pins $name/clk]] $target]
