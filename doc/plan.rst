@@ -882,13 +882,28 @@ Sustained workload
 ------------------
 
 The sustained testbench run (``+test=workload``) offers an ITLB request in every
-cycle of a 2,000-cycle window. Most requests hit 128 warmed pages, and one in 16
-goes to a cold page while fewer than 4 demand misses are outstanding, well within
-the walker count. An FTQ stream enters a new page every eight beats, so lookahead
-walks run beside the demands, and counter snapshots and TAP reads run in the
-background. The L2 model answers every read 20 cycles after it transfers, and
-``l2_mrg_ready`` and ``itlb_rsp_ready`` stay high. A 1,000-cycle idle window with
-the clocks running follows, for the idle power figure.
+cycle of a 2,000-cycle window, with lookahead, delta prediction and learning
+enabled through the registers (threshold 2, depth limit 3, ``la_limit`` of
+``NUM_WALKERS`` - 2). Most requests hit 128 warmed pages. Cold pages, one in
+each of 256 regions of 128 KB, are offered so that four demand walks stay in
+flight, plus one when an answered walk waits at the response port and no
+recent miss will free its slot. That gives about one miss in 15 requests,
+close to the workload's share of one in 16. The page tables are trained: each
+leaf line of a cold region names two delta targets (confidence 3 and 2), so
+every demand leaf gives two candidates and one learning merge, and line 0 of
+each target region names another target, so chained walks reach depth 3. The
+128 target regions fall into two PDE-level walk-cache sets, eight tags against
+four ways, so their walks keep missing and filling that level. An FTQ stream
+enters a new page every eight beats for the lookahead walks, and counter
+snapshots and TAP reads run in the background. The L2 model answers every read
+20 cycles after it transfers, and ``l2_mrg_ready`` and ``itlb_rsp_ready`` stay
+high. A 1,000-cycle idle window with the clocks running follows, for the idle
+power figure.
+
+The four demand walks in flight are the most the traffic can hold at one
+request a cycle: a walk's response leaves only in a cycle without a hit, which
+at this rate is the cycle of a later miss, so an answered walk waits for the
+next miss before it frees its slot.
 
 We use 20 cycles for the L2. It is longer than any loop inside the block, so
 responses return out of order and joins and lingering walks are exercised. By the
@@ -899,7 +914,8 @@ L2, 4 to the result and 8 while the result lingers), so six walkers serve about
 estimate.
 
 The run checks that no hit takes more than 4 cycles and prints its figures. At six
-walkers it gave the following (testbench run ``+test=workload``).
+walkers it gave the following (testbench run ``+test=workload`` at commit
+670c879, in Verilator).
 
 .. list-table::
    :header-rows: 1
@@ -914,22 +930,31 @@ walkers it gave the following (testbench run ``+test=workload``).
    * - ``hit_latency_max``
      - 4
      - cycles
-   * - ``walks_outstanding_max``
-     - 6
-     - L2 reads at most
+   * - ``walks_outstanding_max``, ``reads_outstanding_mean``
+     - 6, 3.59
+     - L2 reads
    * - ``walks_demand``, ``walks_lookahead``, ``walks_delta``
-     - 4, 198, 0
+     - 137, 29, 24
+     -
+   * - ``l2_reads``, ``pde_level_misses``
+     - 463, 87
      -
    * - ``fills_written``, ``fills_dropped``
-     - 26, 176
+     - 235, 699
      - see Fill buffer
-   * - ``merges_sent``
-     - 4
+   * - ``merges_sent``, ``merges_dropped``
+     - 136, 0
      -
 
-At one request a cycle most fills are dropped, which costs later hits and no
-throughput. Only four demand walks started in the window, so the run shows the
-hit path and the lookahead stream far more than misses.
+Demand misses come at 0.069 a cycle. The delta engine makes about 0.27
+candidates a cycle, far more than can be walked, so its candidate FIFO stays
+full, and delta walks keep the L2 response port busy with their leaf lines for
+about 38% of the window. Lookahead and delta walks share the ``la_limit``
+walkers, and a delta walk holds one for up to six reads, so the lookahead
+stream gets less walker time than it would alone (29 walks, against 198 in the
+earlier workload without delta walks). At one request a cycle most fills are
+dropped, as the fill buffer's no-drop rate of about 0.82 requests a cycle
+predicts, which costs later hits and no throughput.
 
 
 Internal interfaces
