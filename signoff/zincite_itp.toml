@@ -1,5 +1,9 @@
 include = "signoff/zincite_itp.limits.toml"
 design = "design.json"
+# The audit of the constraints runs one thread a mode and took over the
+# 60 minutes that the default patience of 3 gives, in func and in shift, in
+# the whole run of commit db487f4 (runs/11_whole_signoff.rst).
+patience = 6
 
 [files]
 synth = "build/flow/synth.v"
