@@ -3277,6 +3277,9 @@ module zincite_itp_tb;
       realtime     load_start;
       realtime     load_end;
       realtime     idle_start;
+      int unsigned quiet;
+      int unsigned waited;
+      int unsigned reads_seen;
 
       for (int i = 0; i < 128; i++) begin
         hot_pages.push_back(vpn_at(2, 0, 0, 128 + i, i));
@@ -3329,12 +3332,29 @@ module zincite_itp_tb;
       while (u_ahb.busy() || u_tap.busy())
         @(posedge core_clk);
       drain("workload");
+      // Prefetch walks queued during the load window go on after the last
+      // request, so the idle window waits until the L2 has seen no read for a
+      // while.
+      quiet = 0;
+      waited = 0;
+      while (quiet < 100 && waited < 4000) begin
+        reads_seen = u_l2.reads_total;
+        @(posedge core_clk);
+        waited++;
+        quiet = (u_l2.reads_total == reads_seen && u_l2.outstanding() == 0) ? quiet + 1 : 0;
+      end
+      if (quiet < 100)
+        bench_fail($sformatf("workload: prefetch walks still running %0d cycles after the last request", waited));
       wait_cycles(100);
       snapshot(after);
 
-      // idle window: clocks running, no requests
+      // idle window: clocks running, no requests, no walks
       idle_start = $realtime;
+      reads_seen = u_l2.reads_total;
       wait_cycles(WORKLOAD_IDLE);
+      if (u_l2.reads_total != reads_seen)
+        bench_fail($sformatf("workload: %0d L2 reads in the idle window", u_l2.reads_total - reads_seen));
+      $display("FIGURE drain_cycles %0d", waited);
 
       // Fills are produced by demand and lookahead walks (one page each) and delta walks (the 32
       // pages of a region, all mapped here). Those not dropped are written.
