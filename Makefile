@@ -70,11 +70,12 @@ ci-layout-checks:
 
 # WHOLE SIGN-OFF
 # Every stage to the GDS, the whole sign-off run alone at a pinned job
-# count, then every project script on the final layout. Each part runs even
-# when an earlier one fails, and the target fails when any of them did.
+# count, then every project script on the final layout and the hand-off
+# views. Each part runs even when an earlier one fails, and the target
+# fails when any of them did.
 SIGNOFF_JOBS ?= 4
 PROJECT_CHECKS := vt-final check-chains scan-sim sim-four-state check-xprop check-mbist-netlist \
-    check-idle-power check-shift-ir ir-maps check-stagger check-clock-tree
+    check-idle-power check-shift-ir ir-maps check-stagger check-clock-tree views-check
 
 vt-final: $(FLOW)/7_eco.v
 	python3 scripts/vt_share.py $(FLOW)/7_eco.v

@@ -4,10 +4,12 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Each row below is a fault shown by its failing case,
 with the change made to the plan and what covers it now. That is a testbench run
-(``+test=<name>`` of ``tb/zincite_itp_tb.sv``, all eleven of which pass), a flow
+(``+test=<name>`` of ``tb/zincite_itp_tb.sv``, all twelve of which pass), a flow
 stage or a sign-off check. Where the covering run does not exist yet, the row says
-so. Rows S1 to S6 come from a second review of the plan, and each of them held
-against the first plan.
+so. Every testbench run named below passed in sign-off's bench and gate-level
+checks of the fourth whole run (``runs/13_whole_signoff.rst``). Rows S1 to S6
+come from a second review of the plan, and each of them held against the
+first plan.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +81,7 @@ against the first plan.
      - The synchronized reset enables every clock gate of its domain.
      - ``+test=reset_core``, and every testbench run in four-state simulation
        on RTL (make sim-four-state), and the four-state reset run of the
-       routed netlist (make check-xprop, ``runs/05_own_checks.rst``).
+       routed netlist (make check-xprop, ``runs/13_whole_signoff.rst``).
    * - R9
      - In shift the macros' unconditioned 50 ps input hold checks saw drivers
        of other groups launching about 130 to 400 ps early at FF.
@@ -87,41 +89,41 @@ against the first plan.
      - Wrappers hold ``ce`` low and stop the macro clock in shift. A macro, its
        wrapper and its MBIST stage share one group.
      - the netlist shift simulation (make scan-sim) asserts that no macro is
-       enabled or clocked in shift, and passes; sign-off shift-mode hold at FF
-       has not reached a verdict yet (``runs/08_whole_signoff.rst``)
+       enabled or clocked in shift, and passes; sign-off shift-mode hold
+       passed at SS, TT and FF in the fourth whole run
+       (``runs/13_whole_signoff.rst``)
    * - R10
      - Sign-off added its macro power to the fakeram Liberty's own 2.5 mW, giving
        5.5 mW per macro instead of 3.0 (0.8 instead of 0.3 in shift).
      - serious
      - Sign-off reads macro Liberty copies without power tables.
-     - sign-off power passed in the second whole run
-       (``runs/08_whole_signoff.rst``); shift IR by make check-shift-ir at
-       0.3 mW a macro (``runs/05_own_checks.rst``). Sign-off IR has no verdict
-       yet.
+     - sign-off power and IR passed in the fourth whole run
+       (``runs/13_whole_signoff.rst``); shift IR by make check-shift-ir at
+       0.3 mW a macro, in the same record.
    * - R11
      - Chains run G3 to G0, so no single mean arrival of ``core_clk`` kept the
        scan_in and scan_out registers within the port window.
      - serious
      - A generated clock on each group mux, and each port constrained against
        its register's group clock (scan ports changed by S5).
-     - sign-off shift-mode timing at SS and FF, port skew and hold, which has
-       no verdict yet (``runs/08_whole_signoff.rst``)
+     - sign-off shift-mode timing at SS, TT and FF, with port hold, passed in
+       the fourth whole run (``runs/13_whole_signoff.rst``)
    * - R12
      - An AHB output held to 1.0 ns outside in capture, where the fabric flops run
        at 1.111 ns, had 78 ps inside.
      - serious
      - 1.0 ns only where ``fab_clk`` runs. In shift and capture the AHB ports
        take half the period.
-     - placed capture-mode timing at SS with ideal clocks (flow report
-       stage). Sign-off capture-mode setup at SS has no verdict yet.
+     - sign-off capture-mode setup and hold passed at SS, TT and FF in the
+       fourth whole run (``runs/13_whole_signoff.rst``)
    * - R13
      - The delay cells are about 47% faster at FF, so a 250 ps step is about 134
        ps there.
      - minor
      - Steps are SS figures, given at SS, TT and FF in the plan.
-     - make check-stagger on the routed layout at SS, TT and FF. It fails:
-       the first step is 172 ps at SS, because the clock tree split the
-       undelayed clock ahead of group 0's mux (``runs/05_own_checks.rst``).
+     - make check-stagger on the routed layout at SS, TT and FF, which
+       passes with steps of 234.4, 260.6 and 246.3 ps at SS
+       (``runs/13_whole_signoff.rst``)
    * - R14
      - After a core reset alone the core's configuration went back to defaults
        while the registers still read the programmed values.
@@ -166,7 +168,7 @@ against the first plan.
      - the lockup latches are in the layout, clocked from a buffer of their
        own at the top of the tree, and the shift simulation of the stitched
        netlist passes; shift-mode hold at the latch inputs and at the first
-       SI pins is timed on the routed layout (``runs/09_stagger_lockup_shift.rst``).
+       SI pins passed in the fourth whole run (``runs/13_whole_signoff.rst``).
        A timed simulation with ``scan_in`` changed at the undelayed edge is
        not written: the netlist simulations carry no delays.
    * - S6

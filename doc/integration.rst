@@ -1,13 +1,13 @@
 Zincite-ITP integration notes
 =============================
 
-``zincite_itp`` is a flat ASAP7 hard block with 12 SRAM macros and 83,770
+``zincite_itp`` is a flat ASAP7 hard block with 12 SRAM macros and 84,131
 standard cells after the hold ECO. Its die is 150.714 x 224.640 um, with the
 core 2.16 um inside each edge, and its core clock runs at 900 MHz. The
 behaviour at the ports is given in the Zincite-ITP interface, and the budgets
 and margins are derived in the Zincite-ITP specification. Measured figures
-come from the layout that commit db487f4 builds, each with the run record
-that made it, and later runs will replace them.
+come from the layout that commit 296ed68 builds, each with the run record
+that made it.
 
 Clocks
 ------
@@ -26,10 +26,9 @@ clock        period                                        driven by
 
 The constraints take a setup uncertainty of 3% of each period, a hold
 uncertainty of 8 ps and 5% OCV early and late on cells and nets at every
-corner. In functional mode the core clock reaches the registers 340 to 384 ps
-after its pin at SS, with group means of 346.1 to 360.9 ps (run record Own
-checks on the final layout, section Utilization, clock skew and insertion
-delay). The chip's timing must take that arrival, not the pin, as the block's
+corner. In functional mode the core clock reaches the registers 342 to 363 ps
+after its pin at SS, with group means of 346.9 to 359.6 ps (run record Fourth
+whole sign-off run, section Own checks). The chip's timing must take that arrival, not the pin, as the block's
 clock edge, because the port budgets below count from it.
 
 ========== ============= =========== ========== ======================= ================
@@ -53,15 +52,15 @@ group selects its tap while ``test_mode`` and ``scan_en`` are both high, and
 the undelayed clock otherwise. G0 passes through a mux as well, which gives
 all four groups the same cell delay. The arrivals below are the late rising
 edges at the mux outputs without derate (``make check-stagger``, run record
-Own checks on the final layout). The check fails a step at SS more than 10%
+Fourth whole sign-off run). The check fails a step at SS more than 10%
 away from 250 ps.
 
 ====== ======== ======== ======== ======== ===================
 corner G0 (ps)  G1 (ps)  G2 (ps)  G3 (ps)  steps (ps)
 ====== ======== ======== ======== ======== ===================
-SS     118.5    354.7    615.7    862.1    236.2, 261.0, 246.4
-TT     83.8     250.4    431.5    603.8    166.6, 181.1, 172.3
-FF     63.7     193.7    331.5    464.4    130.0, 137.8, 132.9
+SS     119.9    354.3    614.9    861.2    234.4, 260.6, 246.3
+TT     85.1     250.4    431.2    603.5    165.3, 180.8, 172.3
+FF     64.9     193.7    331.4    464.4    128.8, 137.7, 133.0
 ====== ======== ======== ======== ======== ===================
 
 The group muxes and the fabric clock mux are plain AND-OR cells without glitch
@@ -94,7 +93,7 @@ so the patterns control ``core_rst_n`` and ``fab_rst_n``. The TAP and the SRAM
 macros are not on the chains. In shift the SRAM wrappers stop the macro
 clocks, and the macros are tested by March C- through the TAP. The zero-delay
 shift simulation of the final netlist flushed all 16 chains (``make
-scan-sim``, run record Own checks on the final layout), but no timed
+scan-sim``, run record Fourth whole sign-off run), but no timed
 simulation changes ``scan_in`` at the undelayed edge yet.
 
 Resets
@@ -230,9 +229,9 @@ chip's to add on top of it.
 ============================== ============ ============ ======================================
 workload and analysis          VDD (mV)     VSS (mV)     run record
 ============================== ============ ============ ======================================
-full load, sign-off            5.77 (0.82%) 5.09 (0.73%) Third whole sign-off run
-full load, ``make ir-maps``    6.49 (0.93%) 5.81 (0.83%) Own checks on the final layout
-shift, ``make check-shift-ir`` 2.74         2.19         Own checks on the final layout
+full load, sign-off            6.30 (0.90%) 5.21 (0.74%) Fourth whole sign-off run
+full load, ``make ir-maps``    7.19 (1.03%) 5.84 (0.83%) Fourth whole sign-off run
+shift, ``make check-shift-ir`` 2.43         2.42         Fourth whole sign-off run
 ============================== ============ ============ ======================================
 
 Sign-off's figures are at the full-load power that the same run measured,
