@@ -19,11 +19,14 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 10  stagger and latches GDS            +24.4    0         +17.8   0        0     33,856 die   09_stagger_lockup_shift.rst
 11  own checks, final   GDS            --       --        --      --       --    --           10_own_checks_final.rst
 12  whole sign-off 3    FAIL           +43.3    0         +16.1   --       0     33,856 die   11_whole_signoff.rst
+13  closure by class    GDS            --       --        --      0        0     33,856 die   12_closure_by_class.rst
+14  whole sign-off 4    FAIL           +42.8    0         +16.2   --       0     33,856 die   13_whole_signoff.rst
+15  hand-off views      views          --       --        --      --       --    --           14_handoff_views.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
 fan-out wire loads. Until row 10 the stage reports (``make stage-reports``)
 extracted the wires but their timer never read the extraction
 (``runs/09_stagger_lockup_shift.rst``), so figures of rows 5 and 7 that come
-from those reports are estimates; from row 10 on the reports read it. Row
-12's figures are sign-off's.
+from those reports are estimates; from row 10 on the reports read it. The
+figures of rows 12 and 14 are sign-off's.
