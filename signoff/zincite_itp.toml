@@ -1,9 +1,10 @@
 include = "signoff/zincite_itp.limits.toml"
 design = "design.json"
-# The audit of the constraints runs one thread a mode and took over the
-# 60 minutes that the default patience of 3 gives, in func and in shift, in
-# the whole run of commit db487f4 (runs/11_whole_signoff.rst).
-patience = 6
+# The audit of the constraints runs one thread a mode, two modes at a time.
+# In the whole run of commit 296ed68 func's took 140 minutes, and shift's had
+# searched 19 of its 49 clock pairs after 143 minutes
+# (runs/13_whole_signoff.rst).
+patience = 9
 
 [files]
 synth = "build/flow/synth.v"
