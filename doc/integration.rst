@@ -234,10 +234,9 @@ full load, ``make ir-maps``    7.19 (1.03%) 5.84 (0.83%) Fourth whole sign-off r
 shift, ``make check-shift-ir`` 2.43         2.42         Fourth whole sign-off run
 ============================== ============ ============ ======================================
 
-Sign-off's figures are at the full-load power that the same run measured,
-37.767 mW. All three rows
-rest on the estimated macro power below, and runs of later layouts will
-replace them.
+Sign-off's figures are at the power of the whole workload run that the same
+run measured, 42.04 mW. All three rows rest on the estimated macro power
+below.
 
 Views for the chip
 ------------------
@@ -270,7 +269,6 @@ Two inputs to the figures above are estimates, and they stay in the views:
   twice. The shift IR check takes 0.3 mW per macro. Power and every IR figure
   are estimates.
 
-The block is not signed off. The third whole sign-off run ended SIGNOFF FAIL,
-and no whole run has judged the changes made since. The skew inside groups G1
-and G2 is 35.7 and 33.5 ps at SS against the 30 ps of the timing budget
-(``make check-clock-tree``).
+The block is not signed off. The fourth whole sign-off run ended SIGNOFF FAIL
+with 24 checks passed, because the audit of the constraints did not finish
+in every mode (run record Fourth whole sign-off run).
