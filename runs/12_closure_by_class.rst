@@ -267,7 +267,7 @@ audit was their longest step (20.8 minutes on the clean clone of 862b440,
 16.2 of them in shift's audit). With the shift exception gone that audit
 takes 6.4 minutes, and the early run now starts beside the placement
 checks instead of after them. The landing checks passed on a clean clone of
-commit 8a98723 with an empty ``HOME``, in 35 minutes, but that clone ran
-with two threads beside the fourth whole run's audits, so it does not show
-the time on a free machine, and the aim of 20 minutes is not yet shown to
-be met.
+commit 6fc70c1 with an empty ``HOME`` in 12.6 minutes (754 s) on a free
+machine, against the aim of 20; the mutant run took 7.4 minutes of it and
+the early run 10.8, side by side. An earlier clone of 8a98723 took 35
+minutes with two threads beside the fourth whole run's audits.
