@@ -7,8 +7,8 @@ include tools/checks.mk
 .PHONY: check-idle-power check-idle-power-case check-shift-ir check-shift-ir-case check-stagger check-stagger-case
 .PHONY: check-xprop check-xprop-case check-mbist-netlist check-mbist-netlist-case
 
-own-checks: check-idle-power check-shift-ir check-stagger check-clock-tree check-xprop check-mbist-netlist ir-maps
-own-checks-cases: check-idle-power-case check-shift-ir-case check-stagger-case check-clock-tree-case check-xprop-case check-mbist-netlist-case
+own-checks: check-idle-power check-shift-ir check-stagger check-clock-tree check-shift-spread check-xprop check-mbist-netlist ir-maps
+own-checks-cases: check-idle-power-case check-shift-ir-case check-stagger-case check-clock-tree-case check-shift-spread-case check-xprop-case check-mbist-netlist-case
 
 # DESIGN UNDER CHECK
 # The final routed layout by default. CHECK_STAGE=6_final takes the routed
@@ -201,3 +201,53 @@ check-clock-tree-case: $(CHECK_SPEF) $(MACRO_VIEWS) scripts/clock_tree.tcl $(CHE
 	@grep "^clock_tree" $(CLOCK_TREE_DIR)/clock_tree_case.log
 	@grep -q "^clock_tree: FAIL group G0 skew" $(CLOCK_TREE_DIR)/clock_tree_case.log
 	@echo "clock_tree fails the layout with a slow leaf buffer in group 0"
+
+
+# CLOCK SPREAD IN SHIFT
+# Stands in for the port-register bound of sign-off's clocks check in shift,
+# whose audit of the constraints does not finish there (signoff/pending).
+# It reads the sequential libraries of the whole run, as query-cost does.
+SHIFT_SPREAD_DIR = $(CHECK_DIR)/shift_spread
+.PHONY: check-shift-spread check-shift-spread-case
+
+check-shift-spread: $(CHECK_SPEF) $(MACRO_VIEWS) scripts/shift_spread.tcl $(CHECK_TCL) constraints/shift.sdc constraints/budgets.tcl
+	@mkdir -p $(SHIFT_SPREAD_DIR)
+	@test -d $(QUERY_COST_LIBS) || { echo "shift_spread: FAIL no sign-off libraries in $(QUERY_COST_LIBS)"; exit 1; }
+	SEQ_LIB_DIR=$(QUERY_COST_LIBS) $(CHECK_LAYOUT) $(CHECK_OPENROAD_CMD) scripts/shift_spread.tcl > $(SHIFT_SPREAD_DIR)/shift_spread.log 2>&1 \
+	    || (grep "^shift_spread" $(SHIFT_SPREAD_DIR)/shift_spread.log || tail -20 $(SHIFT_SPREAD_DIR)/shift_spread.log; exit 1)
+	@grep "^shift_spread" $(SHIFT_SPREAD_DIR)/shift_spread.log
+
+# One group 0 flop whose clock net carries 1,000 fF more must fail.
+check-shift-spread-case: $(CHECK_SPEF) $(MACRO_VIEWS) scripts/shift_spread.tcl $(CHECK_TCL) tests/cases/shift_spread_slow_leaf.tcl
+	@mkdir -p $(SHIFT_SPREAD_DIR)
+	@test -d $(QUERY_COST_LIBS) || { echo "shift_spread: FAIL no sign-off libraries in $(QUERY_COST_LIBS)"; exit 1; }
+	! CASE=tests/cases/shift_spread_slow_leaf.tcl SEQ_LIB_DIR=$(QUERY_COST_LIBS) $(CHECK_LAYOUT) $(CHECK_OPENROAD_CMD) scripts/shift_spread.tcl > $(SHIFT_SPREAD_DIR)/shift_spread_case.log 2>&1
+	@grep "^shift_spread" $(SHIFT_SPREAD_DIR)/shift_spread_case.log
+	@grep -q "^shift_spread: FAIL core_clk_g0: u_walker_pool\." $(SHIFT_SPREAD_DIR)/shift_spread_case.log
+	@echo "shift_spread fails the layout with a slow leaf in group 0"
+
+# COST OF A PATH SEARCH
+# A measurement for planning sign-off runs, not a check: for each mode, the
+# time to read its constraints, to time the design and to answer one
+# clock-pair search and three port searches, with CRPR on and off, in one
+# thread as sign-off's audit of the constraints runs (runs/15_audit_cost.rst).
+# It reads the sequential libraries that a whole sign-off run writes, whose
+# clock gates pass the clock when their enable is held at 1, as sign-off
+# times them; QUERY_COST_RUN names that run's folder.
+QUERY_COST_DIR = $(CHECK_DIR)/query_cost
+QUERY_COST_RUN ?= $(SIGNOFF_OUT)/full
+QUERY_COST_LIBS = $(QUERY_COST_RUN)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM
+QUERY_COST_MODES = func shift capture
+.PHONY: query-cost $(addprefix query-cost-,$(QUERY_COST_MODES))
+
+query-cost: $(addprefix query-cost-,$(QUERY_COST_MODES))
+	@cat $(addprefix $(QUERY_COST_DIR)/,$(addsuffix .log,$(QUERY_COST_MODES))) | grep "^query_cost:"
+
+$(addprefix query-cost-,$(QUERY_COST_MODES)): query-cost-%: $(CHECK_SPEF) $(MACRO_VIEWS) scripts/query_cost.tcl $(CHECK_TCL) constraints/%.sdc constraints/budgets.tcl
+	@mkdir -p $(QUERY_COST_DIR)
+	@test -d $(QUERY_COST_LIBS) || { echo "query_cost: no sign-off libraries in $(QUERY_COST_LIBS)"; exit 1; }
+	MODE=$* SEQ_LIB_DIR=$(QUERY_COST_LIBS) $(CHECK_LAYOUT) $(CHECK_OPENROAD_CMD) scripts/query_cost.tcl > $(QUERY_COST_DIR)/$*.log 2>&1 \
+	    || (grep "^query_cost" $(QUERY_COST_DIR)/$*.log || tail -20 $(QUERY_COST_DIR)/$*.log; exit 1)
+	@grep "^query_cost: $* done" $(QUERY_COST_DIR)/$*.log > /dev/null
+
+$(addprefix query-cost-,$(QUERY_COST_MODES)): CI_THREADS = 1

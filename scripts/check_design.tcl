@@ -11,6 +11,12 @@ proc load_routed {corners} {
             set master [file rootname [file tail $lib]]
             if {$master in $macro_masters} { set lib $build/macros/$master.lib }
             set lib [string map [list _SS_ _${corner}_] $lib]
+            # SEQ_LIB_DIR: a folder of sequential libraries to read in place
+            # of the kit's, such as the copies that a sign-off run writes.
+            if {[info exists ::env(SEQ_LIB_DIR)] && [string match *_SEQ_* [file tail $lib]]} {
+                set lib [file join $::env(SEQ_LIB_DIR) [string map {.lib.gz .lib} [file tail $lib]]]
+                if {![file exists $lib]} { fail load_routed "no $lib" }
+            }
             if {[llength $corners] > 1} { read_liberty -corner $corner $lib } else { read_liberty $lib }
         }
     }
