@@ -72,10 +72,12 @@ ci-layout-checks:
 # Every stage to the GDS, the whole sign-off run alone at a pinned job
 # count, then every project script on the final layout and the hand-off
 # views. Each part runs even when an earlier one fails, and the target
-# fails when any of them did.
-SIGNOFF_JOBS ?= 4
+# fails when any of them did. Eight jobs let the four modes' audits of the
+# constraints run at once, each in one thread, so that the run ends within
+# the audits' time-out (runs/15_audit_cost.rst).
+SIGNOFF_JOBS ?= 8
 PROJECT_CHECKS := vt-final check-chains scan-sim sim-four-state check-xprop check-mbist-netlist \
-    check-idle-power check-shift-ir ir-maps check-stagger check-clock-tree views-check
+    check-idle-power check-shift-ir ir-maps check-stagger check-clock-tree check-shift-spread views-check
 
 vt-final: $(FLOW)/7_eco.v
 	python3 scripts/vt_share.py $(FLOW)/7_eco.v

@@ -24,11 +24,10 @@ if {[info exists ::env(CASE)]} { source $::env(CASE) }
 puts "shift_spread: constraints read in [expr {[clock seconds] - $start}] s"
 
 set latencies {}
-set unclocked 0
+set unclocked {}
 foreach pin [all_registers -edge_triggered -rise_clock [all_clocks] -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
     set clocks [get_property $pin clocks]
-    if {![llength $clocks]} { incr unclocked; continue }
+    if {![llength $clocks]} { lappend unclocked [get_full_name $pin]; continue }
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || ![string is double -strict $early]} {
@@ -60,7 +59,8 @@ foreach clock [lsort [dict keys $latencies]] {
         incr failures
     }
 }
-puts "shift_spread: $unclocked edge-triggered registers reached by no clock"
+puts "shift_spread: [llength $unclocked] edge-triggered registers reached by no clock, not judged:"
+foreach name $unclocked { puts "shift_spread:   $name" }
 if {$failures > 0} {
     puts "shift_spread: FAIL $failures clocks over their limits"
     exit 1
