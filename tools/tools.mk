@@ -50,4 +50,19 @@ sim-four-state:
 	python3 scripts/bench_files.py > $(FOUR_STATE)/files.f
 	python3 scripts/bench_runs.py $(FOUR_STATE) $(SIM_CMD) -f $(FOUR_STATE)/files.f --top zincite_itp_tb --timescale 1ns/1ps
 
+# TIMED SIMULATION
+# The simulator with delays from an SDF file, read into one scope with the
+# first value of each triple, which at FF is the fastest. Wires into the
+# scope's own ports take their delays too. A failed timing check makes its
+# cell's output unknown, and every failure goes to a report.
+TIMED_SIM_CMD = taskset -c $(TIMED_CPUS) $(SIM_CMD) --threads $(TIMED_THREADS) --timescale 1ps/1ps
+# $(1) SDF, $(2) scope, $(3) report of failed checks
+timed_sim_delays = -sdf min:$(2)=$(1) -sdf_port_wires -tchk_xgen -tchk_report $(3)
+# The annotation summary of a run, which must show every cell of the SDF
+# matched and no line left unread.
+# $(1) log
+timed_sim_summary = grep "^\[sdf\]\|^\[tchk\]\|entries were not applied" $(1) \
+    && grep -Eq "^\[sdf\].* cells ([0-9]+)/\1 matched.* parse errors 0;" $(1) \
+    || { echo "timed simulation: the SDF was not read in full"; exit 1; }
+
 endif
