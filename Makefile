@@ -2,6 +2,7 @@ include flow/flow.mk
 include flow/ci.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/timed_sim.mk
 
 SIGNOFF := signoff run signoff/zincite_itp.toml
 SIGNOFF_OUT := build/signoff

@@ -1,0 +1,162 @@
+Timed shift simulation at FF
+============================
+
+Design review case S5 asked for a shift simulation with the layout's delays,
+at the fast corner, with ``scan_in`` changed at the undelayed clock edge as
+the tester drives it. ``make scan-sim-timed`` now runs it on the final
+netlist, and it fails: 15 of the 16 chains do not deliver their pattern. The
+cause is the hold of the lockup latches against a ``scan_in`` that changes
+at the edge at the ``core_clk`` port, which the shift constraints do not
+time. With ``scan_in`` changed 60 ps after the edge, every chain shifts.
+
+What was run
+------------
+
+.. code-block:: sh
+
+   make -o build/flow/7_eco.odb scan-sim-timed
+   make -o build/flow/7_eco.odb scan-sim-timed TIMED_LAUNCH_PS=60
+   make -o build/flow/7_eco.odb scan-sim-timed-case
+
+``-o`` keeps make from rebuilding the layout. The target extracts the
+parasitics of ``build/flow/7_eco.def`` with ``scripts/check_extract.tcl``,
+and ``scripts/write_sdf.tcl`` reads that DEF and SPEF with the FF Liberty of
+the LVT, SLVT and RVT cells and the SRAM views of the flow
+(``load_routed``), reads ``constraints/shift.sdc``, propagates the clocks
+and writes ``build/timed_sim/7_eco_FF.sdf``. The kit's Verilog models with
+specify blocks exist for RVT at TT only, so ``scripts/timed_cells.py``
+generates models of the 247 masters that the netlist uses from the same FF
+Liberty, with a path for every timing arc (conditional ones included) and a
+setup and hold check for every pin that the stored value depends on. The
+generated models go to ``build/timed_sim/cells.v`` and are never committed.
+
+``scripts/scan_timed_tb.sv`` runs 1,874 cycles at 250 MHz, enough for one
+random pattern to go into and come out of every chain. Each new ``scan_in``
+bit is applied in the same time step as the rising edge at the ``core_clk``
+port, and ``scan_out`` is strobed 100 ps before the next edge. A failed
+timing check makes the cell's output unknown. The simulator took the first
+value of each SDF triple, the fastest at FF. The logs start with::
+
+    netlist: build/flow/7_eco.v sha256 1ee11d09c4b92c7b8836118f3f79aab951b08e942ebf5af9cffaa5b9b6040135
+    sdf: build/timed_sim/7_eco_FF.sdf sha256 fea69c0610beed268854077ca99111a43212e71df4f9d7676682664387119597
+
+The netlist is the one of ``runs/14_handoff_views.rst``.
+
+Annotation
+----------
+
+========================================  ==========  ==========
+SDF entries                               in the SDF  applied
+========================================  ==========  ==========
+cells                                     84,121      84,121
+path delays                               1,561,160   1,561,160
+wire delays                               287,363     287,363
+timing checks                             571,438     181,640
+========================================  ==========  ==========
+
+The timing checks left out are the conditional checks whose condition names
+a signal of the kit's own models, the pulse widths, and the recovery and
+removal of the reset flops, none of which the generated models carry. The
+checks on the scan flops' D pins are absent from the SDF itself, since the
+shift constraints disable them. 69,059 instances are fully annotated and
+15,061 in part, and 36 paths of the models keep a zero delay, having no
+entry. The clock reached ``scan_lockup_0`` 55.3 ps after the port edge in the
+simulation, against 52.5 to 60.2 ps in the timer with its 5% derates.
+
+Result
+------
+
+::
+
+    scan timed: 16 chains, 1874 cycles of 4000 ps, scan_in 0 ps after the rising edge
+    chain 5: 935 flops, 939 bits compared, 492 wrong, 0 unknown
+    chain 5 does not shift its pattern through: it comes out one cycle early, a bit lost
+    chain 10: 934 flops, 940 bits compared, 0 wrong, 0 unknown
+    scan timed: 16 chains, 15 failed
+
+The timer's figures below are the earliest change of each latch's data and
+the rising clock at the latch, after the edge at the port
+(``build/timed_sim/sdf.log``). A latch is transparent while its clock is low
+and must close before the new bit arrives.
+
+=====  =========  ==============  ==============================================
+chain  data (ps)  clock (ps)      simulation
+=====  =========  ==============  ==============================================
+0      38.3       52.5 to 60.2    one cycle early, 464 of 939 bits wrong
+1      41.5       49.7 to 56.9    setup check fails at the latch, 242 bits unknown
+2      34.7       51.4 to 58.9    one cycle early, 474 wrong
+3      27.0       40.4 to 46.6    one cycle early, 439 wrong
+4      24.2       40.4 to 46.6    one cycle early, 480 wrong
+5      23.5       40.4 to 46.6    one cycle early, 492 wrong
+6      24.4       40.1 to 46.2    one cycle early, 470 wrong
+7      26.0       39.2 to 45.2    one cycle early, 457 of 940 wrong
+8      30.5       42.5 to 48.8    one cycle early, 457 wrong
+9      32.5       41.9 to 48.2    setup check fails at the latch, 235 unknown
+10     55.9       49.8 to 57.1    passes
+11     39.5       54.4 to 62.1    one cycle early, 479 wrong
+12     49.8       47.6 to 54.6    hold check fails at the latch, 242 unknown
+13     36.2       40.6 to 46.8    setup check fails at the latch, 231 unknown
+14     38.1       40.4 to 46.5    setup check fails at the latch, 236 unknown
+15     34.2       40.9 to 47.1    setup check fails at the latch, 239 unknown
+=====  =========  ==============  ==============================================
+
+The new bit passes the port buffer and reaches the latch in 23 to 56 ps,
+while the clock takes 40 to 62 ps through the root buffer and the latches'
+own buffer. In ten chains the bit gets through the open latch before it
+closes, the first G3 flop takes it in the same cycle, and the chain loses
+one bit. In five it changes within the latch's setup or hold window, and the
+chain carries unknowns. Only chain 10 has a data path longer than the
+clock's.
+
+The shift constraints hide this because they count ``scan_in`` from the
+clock pin of chain 0's latch, about 52 ps after the port edge at FF. The
+hold repair therefore met hold with 15 to 47 ps in hand, while against the
+port's edge the data of chain 5 arrives 17 to 23 ps before its latch closes.
+With ``TIMED_LAUNCH_PS=60``, about where the constraints place the change,
+all 16 chains shift with no failed check::
+
+    scan timed: 16 chains, 1874 cycles of 4000 ps, scan_in 60 ps after the rising edge
+    scan timed: 16 chains, 0 failed
+
+So the netlist, the chain order and the inversions hold, and the miss is the
+port timing alone. Two ways out remain to be chosen: count the minimum
+``scan_in`` delay from the port's edge, so that the hold repair puts up to
+about 35 ps of delay ahead of the latches, or state in the integration
+notes that the chip must change ``scan_in`` no earlier than the latches'
+clock, about 60 ps after the block's ``core_clk`` edge at FF and later at
+the slower corners. Neither is made here.
+
+Planted fault
+-------------
+
+``make scan-sim-timed-case`` bypasses the lockup latch of chain 10, the one
+chain that passes, so that its first flop sees ``scan_in`` through the port
+buffer alone (``scripts/lockup_bypass.py``, ``tests/cases/lockup_bypass.txt``).
+It must fail on that chain, and does::
+
+    chain 10 does not shift its pattern through: it comes out one cycle early, a bit lost
+    the timed shift simulation fails the chain whose lockup latch is bypassed
+
+Run time
+--------
+
+===============================  =======================
+step                             time on four CPUs
+===============================  =======================
+extraction                       46 s
+SDF at FF                        1 min 23 s
+cell models                      8 s
+simulation, 1,874 cycles         200 to 240 s
+===============================  =======================
+
+The simulation took under 1.4 GB. The machine ran other jobs at the same
+time.
+
+Not checked
+-----------
+
+- SS and TT, and the late value of each SDF triple.
+- Pulse widths, recovery and removal, and the D pins of the scan flops.
+- The SRAM models have no specify block; the macros stay stopped in shift
+  and the bench checks that their clocks and enables stay low.
+- One random pattern a chain. Capture is not simulated.
