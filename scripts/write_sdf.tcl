@@ -10,9 +10,8 @@ set_propagated_clock [all_clocks]
 # ARRIVALS
 # The rising clock edge at the four group mux outputs, and at each lockup
 # latch with the earliest change of its data, all after the edge at the
-# core_clk port, for the run record. The shift constraints count scan_in
-# from the clock at chain 0's latch, so the data's own delay is its arrival
-# less that reference.
+# core_clk port, for the run record. The data's delay is taken from the
+# scan_in pin, whatever edge its input delay counts from.
 proc rising_arrival {pin} {
     sta::redirect_string_begin
     report_arrival -digits 1 $pin
@@ -29,14 +28,14 @@ foreach group {0 1 2 3} {
     puts [format "write_sdf: G%d clock %s at %s to %s ps" $group $clock $early $late]
 }
 
-set reference [lindex [rising_arrival [get_pins scan_lockup_0/CLK]] 1]
 set latches {}
-foreach cell [get_cells scan_lockup_*] { lappend latches [get_full_name $cell] }
+foreach cell [get_cells -filter "ref_name =~ DLL*" scan_lockup_*] { lappend latches [get_full_name $cell] }
 foreach latch [lsort -dictionary $latches] {
     lassign [rising_arrival [get_pins $latch/CLK]] clock early late
     set path [find_timing_paths -path_delay min -to [get_pins $latch/D]]
     if {[llength $path] != 1} { fail write_sdf "no hold path to $latch/D" }
-    set data [expr {[get_property [lindex [get_property $path points] end] arrival] - $reference}]
+    set points [get_property $path points]
+    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
     puts [format "write_sdf: %s data at %.1f ps, clock at %s to %s ps" $latch $data $early $late]
 }
 
