@@ -55,10 +55,11 @@ one at a time, before and after the exceptions, at 1.4 to 3.3 s a port.
 Shift's had written 19 of its 49 clock pairs after 143 minutes and was
 stopped, and capture's and mbist's were stopped as they started, so the
 four checks still have no verdict (``runs/13_whole_signoff.rst``). The
-configuration now sets ``patience = 9`` (180 minutes), which covers func's
-audit; the shift audit's clock-pair census, which grows with the square of
-its seven clocks (the undelayed clock, the four group clocks, ``fab_clk``
-and ``tck``), is the open cost. ``signoff/pending`` lists the four checks
+configuration then set ``patience = 9``, taken as 180 minutes; sign-off
+in fact allows 60 minutes times patience, 540 minutes at 9, and the
+configuration now sets 3 (``runs/15_audit_cost.rst``). The shift audit's
+clock-pair census was then taken for the open cost; ``runs/15_audit_cost.rst``
+shows that its searches from the ports cost the most. ``signoff/pending`` lists the four checks
 with these figures.
 
 Shift port hold

@@ -120,8 +120,10 @@ run started the audits of func and shift, two at a time::
   as they started, for the same reason. Their constraints are
   func's with test_mode held, so each would take about as long as func's.
 
-The configured time-out (patience 6, 120 minutes) did not end either audit;
-func's ran 20 minutes past it and finished. The early run of the same
+The configured time-out (patience 6) did not end either audit. Sign-off
+stops a tool after 60 minutes times patience, 360 minutes here, not after
+the 120 minutes that this record first gave (corrected in
+``runs/15_audit_cost.rst``), so func's 140 minutes were within it. The early run of the same
 constraints on the stitched placement passed all three of its constraint
 checks, on a clean clone and in ``build/signoff/early8``, but the whole run
 has no verdict on them yet.

@@ -22,6 +22,9 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 13  closure by class    GDS            --       --        --      0        0     33,856 die   12_closure_by_class.rst
 14  whole sign-off 4    FAIL           +42.8    0         +16.2   --       0     33,856 die   13_whole_signoff.rst
 15  hand-off views      views          --       --        --      --       --    --           14_handoff_views.rst
+16  audit cost          stopped        --       --        --      --       --    --           15_audit_cost.rst
+17  draining workload   PARTIAL        --       --        --      --       --    --           16_workload_signoff.rst
+18  timed shift at FF   FAIL, fixed    --       --        --      --       --    --           18_timed_shift.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
