@@ -78,7 +78,7 @@ ci-layout-checks:
 # the audits' time-out (runs/15_audit_cost.rst).
 SIGNOFF_JOBS ?= 8
 PROJECT_CHECKS := vt-final check-chains scan-sim sim-four-state check-xprop check-mbist-netlist \
-    check-idle-power check-shift-ir ir-maps check-stagger check-clock-tree check-shift-spread views-check
+    check-idle-power check-shift-ir ir-maps check-stagger check-clock-tree check-shift-spread scan-sim-timed views-check
 
 vt-final: $(FLOW)/7_eco.v
 	python3 scripts/vt_share.py $(FLOW)/7_eco.v

@@ -107,7 +107,10 @@ first plan.
      - A generated clock on each group mux, and each port constrained against
        its register's group clock (scan ports changed by S5).
      - sign-off shift-mode timing at SS, TT and FF, with port hold, passed in
-       the fourth whole run (``runs/13_whole_signoff.rst``)
+       the fourth whole run (``runs/13_whole_signoff.rst``); the port window
+       in shift by make check-shift-spread, every register within 10.0 ps of
+       its group clock's mean (``runs/15_audit_cost.rst``), since sign-off's
+       audit of the constraints does not finish in shift
    * - R12
      - An AHB output held to 1.0 ns outside in capture, where the fabric flops run
        at 1.111 ns, had 78 ps inside.
@@ -169,8 +172,12 @@ first plan.
        own at the top of the tree, and the shift simulation of the stitched
        netlist passes; shift-mode hold at the latch inputs and at the first
        SI pins passed in the fourth whole run (``runs/13_whole_signoff.rst``).
-       A timed simulation with ``scan_in`` changed at the undelayed edge is
-       not written: the netlist simulations carry no delays.
+       The timed shift simulation at FF (``make scan-sim-timed``,
+       ``runs/18_timed_shift.rst``) failed 15 of 16 chains on the layout of
+       fec77bc, whose constraints counted the earliest ``scan_in`` change from
+       the latch clock; with it counted from the pin's edge (92ef248) all 16
+       chains shift. SS and TT are not simulated with delays, and no whole
+       sign-off run has timed the layout of 92ef248 yet.
    * - S6
      - A read of line X outstanding across a 10-cycle core reset returned after
        it and was taken as the new read of line Y with the same ID.

@@ -79,7 +79,13 @@ passes the latch at the falling edge 2 ns later, after the first G3 flop has
 taken the previous bit.
 
 The shift constraints give ``scan_in`` and ``scan_out`` 2.0 ns of the 4.0 ns
-period, with a minimum of 0, counted from the clock pin of ``scan_lockup_0``.
+period, counted from the clock pin of ``scan_lockup_0``. The minimum of 0 on
+``scan_out`` counts from the same pin, and the minimum of 0 on ``scan_in``
+from the ``core_clk`` edge at the block's pin, so that ``scan_in`` may change
+exactly at that edge. Hold delay on each ``scan_in`` path keeps the new bit
+out of the latch until it closes: at FF the bit arrives 60 to 129 ps after
+the edge and the latches close 40 to 62 ps after it (run record Timed shift
+simulation at FF).
 The sixteen latches hang on one buffer at the top of the clock tree, and their
 clocks arrive 84 to 100 ps after the pin at SS and within 16 ps of each other
 (run record Stagger root, lockup latch clock and shift-mode repair). Each
@@ -92,9 +98,11 @@ mode the core and fabric reset synchronizers pass their pins straight through,
 so the patterns control ``core_rst_n`` and ``fab_rst_n``. The TAP and the SRAM
 macros are not on the chains. In shift the SRAM wrappers stop the macro
 clocks, and the macros are tested by March C- through the TAP. The zero-delay
-shift simulation of the final netlist flushed all 16 chains (``make
-scan-sim``, run record Fourth whole sign-off run), but no timed
-simulation changes ``scan_in`` at the undelayed edge yet.
+shift simulation of the final netlist flushes all 16 chains (``make
+scan-sim``). The timed shift simulation (``make scan-sim-timed``) shifts a
+random pattern through all 16 chains with the layout's delays at FF and
+``scan_in`` changed at the ``core_clk`` edge at the pin, and passes with no
+failed timing check. SS and TT are not simulated with delays.
 
 Resets
 ------
@@ -175,7 +183,8 @@ boundary is met only while the chip's flops on these paths are clocked with
 the block's registers.
 
 In shift the test and scan ports count from the clock pin of
-``scan_lockup_0``, as given under Scan timing for the tester. Every other port
+``scan_lockup_0``, and the earliest change of ``scan_in`` from the clock's
+pin, as given under Scan timing for the tester. Every other port
 counts from the generated clock of the stagger group behind it
 (``core_clk_g0`` to ``core_clk_g3``). An input that reaches several groups
 counts from the latest, and an output from the earliest, because hold binds
@@ -229,13 +238,15 @@ chip's to add on top of it.
 ============================== ============ ============ ======================================
 workload and analysis          VDD (mV)     VSS (mV)     run record
 ============================== ============ ============ ======================================
-full load, sign-off            6.30 (0.90%) 5.21 (0.74%) Fourth whole sign-off run
+full load, sign-off            6.14 (0.88%) 5.07 (0.72%) Sign-off of the draining workload
 full load, ``make ir-maps``    7.19 (1.03%) 5.84 (0.83%) Fourth whole sign-off run
 shift, ``make check-shift-ir`` 2.43         2.42         Fourth whole sign-off run
 ============================== ============ ============ ======================================
 
 Sign-off's figures are at the power of the whole workload run that the same
-run measured, 42.04 mW. All three rows rest on the estimated macro power
+run measured, 39.84 mW. The ``make ir-maps`` and ``make check-shift-ir``
+rows were measured on the same layout beside the fourth whole run, the
+full-load map with the testbench of commit 6e25a2c. All three rows rest on the estimated macro power
 below.
 
 Views for the chip
@@ -271,4 +282,6 @@ Two inputs to the figures above are estimates, and they stay in the views:
 
 The block is not signed off. The fourth whole sign-off run ended SIGNOFF FAIL
 with 24 checks passed, because the audit of the constraints did not finish
-in every mode (run record Fourth whole sign-off run).
+in every mode (run record Fourth whole sign-off run). Shift's audit would
+take about 11 hours, and stands open with the checks that stand in for it
+(run record Cost of the constraint audit).

@@ -62,4 +62,6 @@ Notes
   options, but the cell models that the netlist simulations use come from
   the Liberty and have no specify blocks, and the kit's models with specify
   blocks exist for RVT at TT only, while most of the netlist is LVT and
-  SLVT. The weakness of review case S5 stays listed.
+  SLVT. The weakness of review case S5 stays listed. (A timed shift
+  simulation with generated cell models was written later,
+  ``runs/18_timed_shift.rst``.)
