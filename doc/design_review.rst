@@ -173,11 +173,12 @@ first plan.
        netlist passes; shift-mode hold at the latch inputs and at the first
        SI pins passed in the fourth whole run (``runs/13_whole_signoff.rst``).
        The timed shift simulation at FF (``make scan-sim-timed``,
-       ``runs/18_timed_shift.rst``) failed 15 of 16 chains on the layout of
-       fec77bc, whose constraints counted the earliest ``scan_in`` change from
-       the latch clock; with it counted from the pin's edge (92ef248) all 16
-       chains shift. SS and TT are not simulated with delays, and no whole
-       sign-off run has timed the layout of 92ef248 yet.
+       ``runs/18_timed_shift.rst``) fails 15 of 16 chains with ``scan_in``
+       changed at the ``core_clk`` edge at the pin, since the constraints
+       count ``scan_in`` from the latch clock, 40 to 62 ps later; changed
+       60 ps after the edge, all 16 shift. Counting from the pin left four
+       latches' func and capture setup at SS negative after the hold
+       repair, so that change was taken back. Open.
    * - S6
      - A read of line X outstanding across a 10-cycle core reset returned after
        it and was taken as the new read of line Y with the same ID.

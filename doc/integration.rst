@@ -79,13 +79,13 @@ passes the latch at the falling edge 2 ns later, after the first G3 flop has
 taken the previous bit.
 
 The shift constraints give ``scan_in`` and ``scan_out`` 2.0 ns of the 4.0 ns
-period, counted from the clock pin of ``scan_lockup_0``. The minimum of 0 on
-``scan_out`` counts from the same pin, and the minimum of 0 on ``scan_in``
-from the ``core_clk`` edge at the block's pin, so that ``scan_in`` may change
-exactly at that edge. Hold delay on each ``scan_in`` path keeps the new bit
-out of the latch until it closes: at FF the bit arrives 60 to 129 ps after
-the edge and the latches close 40 to 62 ps after it (run record Timed shift
-simulation at FF).
+period, with a minimum of 0, counted from the clock pin of ``scan_lockup_0``.
+The chip must therefore change ``scan_in`` no earlier than the latches'
+clock, which at FF arrives 40 to 62 ps after the ``core_clk`` edge at the
+block's pin. A ``scan_in`` changed exactly at that edge reaches some latches
+in 23 to 56 ps, before they close, and the timed shift simulation at FF then
+loses a bit or carries unknowns in 15 of the 16 chains; changed 60 ps after
+the edge, every chain shifts (run record Timed shift simulation at FF).
 The sixteen latches hang on one buffer at the top of the clock tree, and their
 clocks arrive 84 to 100 ps after the pin at SS and within 16 ps of each other
 (run record Stagger root, lockup latch clock and shift-mode repair). Each
@@ -100,9 +100,10 @@ macros are not on the chains. In shift the SRAM wrappers stop the macro
 clocks, and the macros are tested by March C- through the TAP. The zero-delay
 shift simulation of the final netlist flushes all 16 chains (``make
 scan-sim``). The timed shift simulation (``make scan-sim-timed``) shifts a
-random pattern through all 16 chains with the layout's delays at FF and
-``scan_in`` changed at the ``core_clk`` edge at the pin, and passes with no
-failed timing check. SS and TT are not simulated with delays.
+random pattern through all 16 chains with the layout's delays at FF. It
+fails with ``scan_in`` changed at the ``core_clk`` edge at the pin, as given
+above, and passes with ``scan_in`` changed 60 ps later. SS and TT are not
+simulated with delays.
 
 Resets
 ------
@@ -183,8 +184,7 @@ boundary is met only while the chip's flops on these paths are clocked with
 the block's registers.
 
 In shift the test and scan ports count from the clock pin of
-``scan_lockup_0``, and the earliest change of ``scan_in`` from the clock's
-pin, as given under Scan timing for the tester. Every other port
+``scan_lockup_0``, as given under Scan timing for the tester. Every other port
 counts from the generated clock of the stagger group behind it
 (``core_clk_g0`` to ``core_clk_g3``). An input that reaches several groups
 counts from the latest, and an output from the earliest, because hold binds

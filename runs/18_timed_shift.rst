@@ -8,9 +8,11 @@ netlist. On the layout of commit fec77bc it failed: 15 of the 16 chains did
 not deliver their pattern. The cause was the hold of the lockup latches
 against a ``scan_in`` that changes at the edge at the ``core_clk`` port,
 which the shift constraints did not time. With ``scan_in`` changed 60 ps
-after the edge, every chain shifted. Commit 92ef248 counts the earliest
-``scan_in`` change from the pin's edge, the hold repair delays the bit
-until the latches close, and every chain shifts (section Fix).
+after the edge, every chain shifted. Commit 92ef248 counted the earliest
+``scan_in`` change from the pin's edge, and every chain then shifted, but
+the hold repair left four latches' func and capture setup at SS negative,
+so commit 1855c10 took the change back (section Attempted fix). The miss
+stays open.
 
 What was run
 ------------
@@ -128,12 +130,12 @@ of the latches, or require the chip to change ``scan_in`` no earlier than
 the latches' clock, about 60 ps after the block's ``core_clk`` edge at FF.
 The plan has the tester launch ``scan_in`` from the undelayed clock and
 keeps the latches near the root so that little hold delay is needed, so
-the first was taken.
+the first was tried.
 
-Fix
----
+Attempted fix
+-------------
 
-Commit 92ef248 sets the minimum input delay of the scan ports in shift
+Commit 92ef248 set the minimum input delay of the scan ports in shift
 against ``core_clk`` without a reference pin, so it counts from the edge at
 the pin; the maximum and the ``scan_out`` delays still count from
 ``scan_lockup_0/CLK``. Only the ECO stage reran. Its hold repair found 89
@@ -177,8 +179,42 @@ chain  data before (ps)     data after (ps)      clock (ps)
 =====  ===================  ===================  ==============
 
 The closest is chain 9, whose bit arrives 12.4 ps after its latch's latest
-clock. The layout of 92ef248 has not been through a whole sign-off run:
-the whole run of ``runs/17_make_signoff.rst`` judged fec77bc.
+clock.
+
+The same delay broke the other end of those paths. In func, capture and
+mbist ``scan_in`` has half the period (555.5 ps) from the mean clock
+arrival, 359.5 ps at SS, while the latches, clocked from the top of the
+tree, close about 100 ps after the pin's edge: the path from ``scan_in`` to
+a latch has about 228 ps at SS. The four delay cells overshot it. The
+views check of that layout, which times the hand-off netlist, SPEF and SDC
+at SS, read::
+
+    scan_lockup_10/D (DLLx1_ASAP7_75t_L)  1142.76 1196.93  -54.16 (VIOLATED)
+    scan_lockup_1/D (DLLx1_ASAP7_75t_L)   1143.02 1144.67   -1.64 (VIOLATED)
+
+Two further ECO runs put one HB1xp67 and then one BUFx2 in place of each
+HB4xp67, the second placed beside the latch. Each single cell moved the
+hold slack by about 80 ps whatever its type, and the ECO's own report then
+read, as latch, hold and setup slack::
+
+    scan_lockup_0   hold 40.3 ps  setup  -5.3 ps
+    scan_lockup_1   hold 44.2 ps  setup  -8.9 ps
+    scan_lockup_10  hold 68.0 ps  setup -45.4 ps
+    scan_lockup_11  hold 35.0 ps  setup   0.0 ps
+
+So no cell that these ECO steps can insert meets both the FF hold counted
+from the pin and the SS setup into the same latches. Commit 1855c10 took
+the constraint and the ECO back, and the layout returned to that of
+fec77bc (netlist sha256 1ee11d09...). Counting ``scan_in`` in func,
+capture and mbist from the latch clock, as shift does, would open the setup
+window, but the specification gives those ports half the period against the
+mean clock arrival. The remaining way is to cut the path from ``scan_in``
+to the latches in those three modes, where ``scan_en`` is 0 and each latch
+reaches only an SI pin. Like every exception inside one clock, that needs a
+written proof, and it changes the func constraints, so synthesis and the
+whole layout run again, followed by a whole sign-off run. Until then the
+chip must change ``scan_in`` no earlier than the latches' clock, as the
+integration notes say.
 
 Planted fault
 -------------

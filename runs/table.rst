@@ -24,7 +24,7 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 15  hand-off views      views          --       --        --      --       --    --           14_handoff_views.rst
 16  audit cost          stopped        --       --        --      --       --    --           15_audit_cost.rst
 17  draining workload   PARTIAL        --       --        --      --       --    --           16_workload_signoff.rst
-18  timed shift at FF   FAIL, fixed    --       --        --      --       --    --           18_timed_shift.rst
+18  timed shift at FF   FAIL           --       --        --      --       --    --           18_timed_shift.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
