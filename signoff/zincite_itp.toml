@@ -1,11 +1,11 @@
 include = "signoff/zincite_itp.limits.toml"
 design = "design.json"
 # Sign-off stops a tool after 60 minutes times patience. The audit of the
-# constraints runs one thread a mode after the timing runs: two modes at a
-# time with -j 4, three or more with -j 8. Func's took 140 minutes in the
-# whole run of commit 296ed68 (runs/13_whole_signoff.rst), and capture's and
-# mbist's searches cost about as much as func's (runs/15_audit_cost.rst):
-# 180 minutes covers them. Shift's would take about 11 hours alone, which no
+# constraints runs one thread a mode after the timing runs, as many at once
+# as sign-off's memory allowance lets. In the whole run of
+# runs/17_make_signoff.rst func's, capture's and mbist's took 64 to 71
+# minutes (140 for func's in runs/13_whole_signoff.rst): 180 minutes covers
+# them. Shift's would take about 11 hours alone, which no
 # allowance that fits a working session serves (signoff/pending); at 3 it
 # stops after 180 minutes and the whole run ends.
 patience = 3
