@@ -101,10 +101,12 @@ The audits of func, capture and mbist spent their first 77 minutes on the
 census before the exceptions (23:58 to about 01:15). At 02:06 the census
 after the exceptions had written 1,716 lines in func, 1,885 in capture and
 1,785 in mbist. The machine was then restarted at 02:19, which stopped the
-run, so it gave no verdict and wrote no report. With three at once, each
-audit needs more than the 128 minutes that it had run by 02:06. The
-whole run of ``runs/17_make_signoff.rst`` ran all four audits at once
-from ``make signoff`` on a clean checkout.
+run, so it gave no verdict and wrote no report. With three at once and the
+query-cost sessions beside them, each audit had run 128 minutes by 02:06
+without finishing. The
+whole run of ``runs/17_make_signoff.rst``, from ``make signoff`` on a clean
+checkout, then audited func, capture and mbist to the end in 64 to 71
+minutes each, three at a time at most.
 
 Shift
 -----

@@ -212,9 +212,22 @@ mean clock arrival. The remaining way is to cut the path from ``scan_in``
 to the latches in those three modes, where ``scan_en`` is 0 and each latch
 reaches only an SI pin. Like every exception inside one clock, that needs a
 written proof, and it changes the func constraints, so synthesis and the
-whole layout run again, followed by a whole sign-off run. Until then the
-chip must change ``scan_in`` no earlier than the latches' clock, as the
-integration notes say.
+whole layout run again, followed by a whole sign-off run.
+
+A trial build in a folder of its own, from commit ea131be with the shift
+constraints and ECO of 92ef248 and, in ``func.sdc`` and ``capture.sdc``, a
+``set_false_path`` from ``scan_in*`` to the D pins of the sixteen
+``DLL*`` latches (mbist reads ``func.sdc``), ran the flow from synthesis.
+Its hold repair met every latch input without a delay cell (hold at the
+latch inputs 24.6 ps at FF in shift, against the ECO's margin of 15 ps),
+inserting 1,643 hold buffers for 138 failing ends. The timed shift
+simulation passed with ``scan_in`` at the pin's edge (16 chains, 0 failed,
+no failed timing check), and the views check timed func at SS with a
+worst setup of 25.4 ps and hold of 40.4 ps. These constraints are not
+committed: the false path needs its written proof, and the whole layout
+that they give needs a whole sign-off run. Until then the chip must change
+``scan_in`` no earlier than the latches' clock, as the integration notes
+say.
 
 Planted fault
 -------------

@@ -25,6 +25,7 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 16  audit cost          stopped        --       --        --      --       --    --           15_audit_cost.rst
 17  draining workload   PARTIAL        --       --        --      --       --    --           16_workload_signoff.rst
 18  timed shift at FF   FAIL           --       --        --      --       --    --           18_timed_shift.rst
+19  whole sign-off 5    OPEN           +24.2    0         +16.2   --       0     33,856 die   17_make_signoff.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
@@ -32,4 +33,5 @@ fan-out wire loads. Until row 10 the stage reports (``make stage-reports``)
 extracted the wires but their timer never read the extraction
 (``runs/09_stagger_lockup_shift.rst``), so figures of rows 5 and 7 that come
 from those reports are estimates; from row 10 on the reports read it. The
-figures of rows 12 and 14 are sign-off's.
+figures of rows 12, 14 and 19 are sign-off's; row 19 takes the worst of
+every end, and rows 12 and 14 that of the path reports.
