@@ -255,8 +255,8 @@ to the GDS, runs the whole ``signoff run ... -j 4 --record`` alone, then
 every project script in turn (SLVT share of the final netlist, chain checks,
 scan shift simulation, four-state runs of RTL and netlist, MBIST through the
 TAP, idle power, shift IR, the IR maps, stagger steps, utilization with
-skew and insertion delay), and fails when any part fails. This session ran
-its parts one by one, with the project scripts beside the whole run on
+skew and insertion delay), and fails when any part fails. Its parts then
+ran one by one, with the project scripts beside the whole run on
 other CPUs (``runs/13_whole_signoff.rst``), not the single command from a
 clean checkout.
 

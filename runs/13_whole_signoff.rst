@@ -114,8 +114,8 @@ run started the audits of func and shift, two at a time::
   before the exceptions and again after them, at 1.4 to 3.3 s a port
   depending on the load beside it.
 - shift had written 19 of its 49 clock pairs after 143 minutes, and was
-  stopped then: at that rate its audit would have taken several hours more,
-  past the end of this session.
+  stopped then: at that rate its audit would have taken several hours
+  more.
 - capture and mbist had not started when func finished; they were stopped
   as they started, for the same reason. Their constraints are
   func's with test_mode held, so each would take about as long as func's.

@@ -111,9 +111,9 @@ minutes each, three at a time at most.
 Shift
 -----
 
-No configuration of sign-off's audit finishes shift within a working
-session: at the measured cost it needs about 11 hours alone, beyond the
-eight hours that a session may run. Sign-off stops each tool after 60
+No configuration of sign-off's audit finishes shift within a run of
+practical length: at the measured cost it needs about 11 hours alone, and
+a whole run with it would take longer still. Sign-off stops each tool after 60
 minutes times ``patience``, so a longer allowance only makes the whole run
 longer. Each of the three ways
 tried leaves the cost where it is:

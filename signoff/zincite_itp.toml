@@ -6,7 +6,7 @@ design = "design.json"
 # runs/17_make_signoff.rst func's, capture's and mbist's took 64 to 71
 # minutes (140 for func's in runs/13_whole_signoff.rst): 180 minutes covers
 # them. Shift's would take about 11 hours alone, which no
-# allowance that fits a working session serves (signoff/pending); at 3 it
+# allowance of practical length serves (signoff/pending); at 3 it
 # stops after 180 minutes and the whole run ends.
 patience = 3
 
