@@ -62,7 +62,7 @@ ci-function: bench
 
 # The early run's constraint audit is the longest step, so it starts as soon
 # as the global placement exists, beside the checks that need nothing later.
-ci-layout: vt-case check-layout-case docs
+ci-layout: vt-case check-layout-case check-chains-case docs
 	$(MAKE) global
 	$(MAKE) -j2 early ci-layout-checks
 
@@ -77,7 +77,7 @@ ci-layout-checks:
 # constraints run at once, each in one thread, so that the run ends within
 # the audits' time-out (runs/15_audit_cost.rst).
 SIGNOFF_JOBS ?= 8
-PROJECT_CHECKS := vt-final check-chains scan-sim sim-four-state check-xprop check-mbist-netlist \
+PROJECT_CHECKS := vt-final check-chains check-chains-final scan-sim sim-four-state check-xprop check-mbist-netlist \
     check-idle-power check-shift-ir ir-maps check-stagger check-clock-tree check-shift-spread scan-sim-timed views-check
 
 vt-final: $(FLOW)/7_eco.v

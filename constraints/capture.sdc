@@ -41,6 +41,27 @@ port_budget core_clk [expr {$core_period / 2.0}] {core_rst_n test_mode scan_en s
 # The fabric registers capture on the core clock in this mode.
 port_budget core_clk [expr {$core_period / 2.0}] {ahb_* fab_rst_n}
 
+# SCAN LATCH INPUTS
+# Setup from scan_in to the lockup latches is cut in this mode, and hold
+# stays timed. Reason: with scan_en at 0 (case analysis above) no bit that a
+# latch holds is ever captured, while shift must delay scan_in at FF until the
+# latches have closed (constraints/shift.sdc), and that delay broke this
+# setup check at SS, which guards nothing here (runs/18_timed_shift.rst).
+# Proof: each scan_in net reaches its chain's lockup latch alone, and the
+# latch's output reaches only the SI pin of the chain's first flop
+# (check_layout.tcl, item scan/lockup_loads, run on the final layout by make
+# check-chains-final); that flop's SE comes from scan_en (item scan/enable);
+# and an SDFH flop takes D whenever SE is 0 (its Liberty function). Before
+# the chains are stitched there are no latches, and nothing is cut.
+set lockup_inputs {}
+foreach latch [get_cells -quiet -filter "ref_name =~ DLL*" scan_lockup_*] {
+    lappend lockup_inputs [get_pins [get_full_name $latch]/D]
+}
+if {[llength $lockup_inputs]} {
+    # Setup only: with scan_en at 0 the latches' bits are never captured (above).
+    set_false_path -setup -from [get_ports scan_in*] -to $lockup_inputs
+}
+
 # TAP PORTS
 port_budget tck [expr {$tck_period / 2.0}] {tms tdi trst_n}
 # TDO changes on the falling edge of tck, so its budget counts from that edge.

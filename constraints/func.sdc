@@ -39,6 +39,27 @@ port_budget core_clk 445 {itlb_*}
 port_budget core_clk 610 {l2_*}
 port_budget core_clk [expr {$core_period / 2.0}] {core_rst_n test_mode scan_en scan_in* scan_out*}
 
+# SCAN LATCH INPUTS
+# Setup from scan_in to the lockup latches is cut in this mode, and hold
+# stays timed. Reason: with scan_en at 0 (case analysis above) no bit that a
+# latch holds is ever captured, while shift must delay scan_in at FF until the
+# latches have closed (constraints/shift.sdc), and that delay broke this
+# setup check at SS, which guards nothing here (runs/18_timed_shift.rst).
+# Proof: each scan_in net reaches its chain's lockup latch alone, and the
+# latch's output reaches only the SI pin of the chain's first flop
+# (check_layout.tcl, item scan/lockup_loads, run on the final layout by make
+# check-chains-final); that flop's SE comes from scan_en (item scan/enable);
+# and an SDFH flop takes D whenever SE is 0 (its Liberty function). Before
+# the chains are stitched there are no latches, and nothing is cut.
+set lockup_inputs {}
+foreach latch [get_cells -quiet -filter "ref_name =~ DLL*" scan_lockup_*] {
+    lappend lockup_inputs [get_pins [get_full_name $latch]/D]
+}
+if {[llength $lockup_inputs]} {
+    # Setup only: with scan_en at 0 the latches' bits are never captured (above).
+    set_false_path -setup -from [get_ports scan_in*] -to $lockup_inputs
+}
+
 # FABRIC CLOCK PORTS
 port_budget fab_clk 1000 {ahb_*}
 port_budget fab_clk [expr {$fab_period / 2.0}] {fab_rst_n}

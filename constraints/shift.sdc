@@ -53,6 +53,13 @@ set_load 6 [all_outputs]
 # buffer at the top of the tree, and their clocks arrive within 16 ps of each
 # other (runs/09_stagger_lockup_shift.rst). Before the chains are stitched
 # there are no latches, and the ports count from the clock's source.
+#
+# The tester changes scan_in at the core_clk edge at the block's pin, which
+# comes 40 to 60 ps (FF) before the latches' clock. Counted from the latch
+# pin, the hold repair left that gap open, and the timed shift simulation at
+# FF lost a bit in 15 of 16 chains (runs/18_timed_shift.rst). The minimum
+# input delay therefore counts from the pin's edge, so that the repair
+# delays scan_in until the latches have closed.
 set scan_ports [get_ports {test_mode scan_en scan_in* scan_out*}]
 set reference [get_pins -quiet scan_lockup_0/CLK]
 if {[llength $reference]} {
@@ -60,7 +67,11 @@ if {[llength $reference]} {
     foreach direction {input output} {
         set ports [get_ports -quiet -filter "direction == $direction" $scan_ports]
         set_${direction}_delay -clock core_clk -reference_pin $reference -max $budget $ports
-        set_${direction}_delay -clock core_clk -reference_pin $reference -min 0 $ports
+        if {$direction eq "input"} {
+            set_input_delay -clock core_clk -min 0 $ports
+        } else {
+            set_output_delay -clock core_clk -reference_pin $reference -min 0 $ports
+        }
     }
 } else {
     port_budget core_clk [expr {$core_period / 2.0}] $scan_ports

@@ -57,10 +57,10 @@ repair_timing -hold -hold_margin $eco_hold_margin
 
 # LOCKUP LATCH INPUTS
 # The repair may leave the latches' data inputs short (RSZ-0064): in shift
-# scan_in counts from chain 0's latch clock, and the latches' clocks spread
-# by about 16 ps, so the early ones may see the new bit before they close. A delay
-# cell goes in ahead of each latch that still misses, one at a time, up to
-# three.
+# the earliest scan_in change counts from the core_clk edge at the pin, 40 to
+# 60 ps (FF) before the latches' clocks, so the new bit must be held back
+# until they close. A delay cell goes in ahead of each latch that still
+# misses, one at a time, up to three.
 foreach latch $lockups {
     set name [get_full_name $latch]
     set pin [get_pins $name/D]

@@ -8,7 +8,7 @@ SDC_FILES := constraints/func.sdc constraints/budgets.tcl
 FLOW_SDC_FILES := constraints/flow.sdc $(SDC_FILES)
 
 .PHONY: synth floorplan grid scan global detail place report picture macro-views check-layout check-layout-case bump-feeds FORCE
-.PHONY: chains cts groute route final eco gds stage-reports scan-sim scan-sim-case check-chains check-chains-case
+.PHONY: chains cts groute route final eco gds stage-reports scan-sim scan-sim-case check-chains check-chains-final check-chains-case
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/1_floorplan.odb
 grid: $(FLOW)/2_grid.odb
@@ -29,11 +29,12 @@ gds: $(FLOW)/7_eco.gds
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
-# they change, so a stage reruns on a change of content, not of time.
+# they change, so a stage reruns on a change of content, not of time. Each
+# make writes its own temporary file, so that two makes in one tree do not
+# race on it.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 $(STAMPS)/synth: FORCE tools/synth.tcl $(RTL_FILES) $(SDC_FILES) design.json
@@ -201,10 +202,19 @@ check-layout-case:
 check-chains: $(FLOW)/5_1_chains.odb
 	DEF=$(FLOW)/5_1_chains.def $(OPENROAD_CMD) scripts/check_layout.tcl
 
+# The same scan items on the final layout, after the hold repair has
+# buffered the scan paths. The floorplan's items are skipped there: its
+# utilization counts the filler, and the floorplan is judged above.
+check-chains-final: $(FLOW)/7_eco.def
+	@mkdir -p $(LOGS)
+	DEF=$(FLOW)/7_eco.def ITEMS=scan/ $(OPENROAD_CMD) scripts/check_layout.tcl > $(LOGS)/check_chains_final.log 2>&1 \
+	    || { grep "^FAIL\|passed," $(LOGS)/check_chains_final.log || tail -20 $(LOGS)/check_chains_final.log; exit 1; }
+	@grep "^PASS\|passed," $(LOGS)/check_chains_final.log
+
 check-chains-case:
 	@mkdir -p $(LOGS)
 	! DEF=tests/cases/bad_chains.def $(OPENROAD_CMD) scripts/check_layout.tcl > $(LOGS)/check_chains_case.log 2>&1
-	@for item in scan/chain_walk scan/chain_balance scan/chain_cover scan/lockup scan/group_order scan/chain_end; do \
+	@for item in scan/chain_walk scan/chain_balance scan/chain_cover scan/lockup scan/lockup_loads scan/group_order scan/chain_end; do \
 	    grep -q "^FAIL $$item:" $(LOGS)/check_chains_case.log || { echo "check_layout missed $$item"; exit 1; }; \
 	done
 	@echo "check_layout fails the bad chains as planted"

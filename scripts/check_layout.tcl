@@ -2,9 +2,24 @@ source flow/settings.tcl
 set layout [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/5_detail.def"}]
 set passed 0
 set failed 0
+set skipped 0
 
+# ITEMS, when set, names the prefixes of the items to judge (for instance
+# "scan/" on the final layout, where the floorplan's items do not apply);
+# every other item is reported as skipped and counts neither way.
 proc result {item ok {detail ""}} {
-    global passed failed
+    global passed failed skipped
+    if {[info exists ::env(ITEMS)]} {
+        set wanted 0
+        foreach prefix $::env(ITEMS) {
+            if {[string match $prefix* $item]} { set wanted 1 }
+        }
+        if {!$wanted} {
+            incr skipped
+            puts "SKIP $item: not among ITEMS ($::env(ITEMS))"
+            return
+        }
+    }
     if {$ok} {
         incr passed
         puts "PASS $item"
@@ -15,9 +30,9 @@ proc result {item ok {detail ""}} {
 }
 
 proc finish {} {
-    global passed failed
-    puts "$passed passed, $failed failed"
-    exit [expr {$failed > 0}]
+    global passed failed skipped
+    puts "$passed passed, $failed failed, $skipped skipped"
+    exit [expr {$failed > 0 || $passed == 0}]
 }
 
 if {![file exists $layout]} {
@@ -311,11 +326,38 @@ proc scan_loads {net} {
     return $found
 }
 
+# Loads of a scan net other than the chain's next element: every input pin
+# that it reaches through buffers, delay cells and inverters, save those
+# cells' inputs, SI pins and lockup latch D pins.
+proc other_loads {net} {
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            set master [[$cell getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                lappend pending [[$cell findITerm Y] getNet]
+            } elseif {!(([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D"))} {
+                lappend found "[$cell getName]/$pin"
+            }
+        }
+    }
+    return $found
+}
+
 # CHAIN WALK
 set lengths {}
 set on_chain {}
 set broken {}
 set lockups {}
+set lockup_loads {}
 set order_faults {}
 set end_faults {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -326,13 +368,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
         continue
     }
 
-    # The chain opens with a lockup latch on the undelayed core clock.
+    # The chain opens with a lockup latch on the undelayed core clock. The
+    # scan_in net reaches that latch alone, and the latch's output the first
+    # flop's SI alone: the functional and capture constraints cut setup from
+    # scan_in to the latch on that ground, with scan_en low (scan/enable).
     set loads [scan_loads [$scan_in getNet]]
     set net [$scan_in getNet]
     if {[llength $loads] == 1 && [lindex $loads 0 0] eq "latch"} {
         set latch [lindex $loads 0 1]
         if {[source_port [[$latch findITerm CLK] getNet]] ne "core_clk"} {
             lappend lockups "[$latch getName] not on the undelayed core_clk"
+        }
+        foreach load [concat [other_loads $net] [other_loads [[$latch findITerm Q] getNet]]] {
+            lappend lockup_loads "chain $chain also reaches $load"
+        }
+        if {[llength [scan_loads [[$latch findITerm Q] getNet]]] != 1} {
+            lappend lockup_loads "[$latch getName] drives [llength [scan_loads [[$latch findITerm Q] getNet]]] scan loads"
         }
         set net [[$latch findITerm Q] getNet]
     } else {
@@ -388,6 +439,7 @@ result scan/chain_walk [expr {![llength $broken]}] [join [lrange $broken 0 3] ",
 result scan/chain_balance [expr {$shortest > 0 && ($longest - $shortest) <= 0.02 * $longest}] "chain lengths $lengths"
 result scan/chain_cover [expr {[dict size $on_chain] == [llength $scan]}] "[dict size $on_chain] of [llength $scan] scan flops on the chains"
 result scan/lockup [expr {![llength $lockups]}] [join [lrange $lockups 0 3] ", "]
+result scan/lockup_loads [expr {![llength $lockup_loads]}] [join [lrange $lockup_loads 0 3] ", "]
 result scan/group_order [expr {![llength $order_faults]}] [join [lrange $order_faults 0 3] ", "]
 result scan/chain_end [expr {![llength $end_faults]}] [join [lrange $end_faults 0 3] ", "]
 

@@ -57,7 +57,7 @@ NETS 14 ;
     - first_qn ( u_walker_pool.first_q QN ) ( u_scanner.second_q SI ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_scanner.second_q QN ) ;
     - scan_in[1] ( PIN scan_in[1] ) ( scan_lockup_1 D ) ;
-    - lockup_q ( scan_lockup_1 Q ) ( u_scanner.third_q SI ) ;
+    - lockup_q ( scan_lockup_1 Q ) ( u_scanner.third_q SI ) ( u_scanner.spare_q D ) ;
     - third_qn ( u_scanner.third_q QN ) ( u_scanner.fourth_q SI ) ;
     - fourth_qn ( u_scanner.fourth_q QN ) ( u_regs.u_cfg_req_sync.meta$_SDFF_PP0_ SI ) ;
     - scan_out[1] ( PIN scan_out[1] ) ( u_regs.u_cfg_req_sync.meta$_SDFF_PP0_ QN ) ;
