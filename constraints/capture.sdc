@@ -53,9 +53,13 @@ port_budget core_clk [expr {$core_period / 2.0}] {ahb_* fab_rst_n}
 # check-chains-final); that flop's SE comes from scan_en (item scan/enable);
 # and an SDFH flop takes D whenever SE is 0 (its Liberty function). Before
 # the chains are stitched there are no latches, and nothing is cut.
+# The latches are found among all cells by their master and name, so that
+# no query names a cell that the netlist does not have yet.
 set lockup_inputs {}
-foreach latch [get_cells -quiet -filter "ref_name =~ DLL*" scan_lockup_*] {
-    lappend lockup_inputs [get_pins [get_full_name $latch]/D]
+foreach latch [get_cells -quiet -filter "ref_name =~ DLL*" *] {
+    if {[string match scan_lockup_* [get_full_name $latch]]} {
+        lappend lockup_inputs [get_pins [get_full_name $latch]/D]
+    }
 }
 if {[llength $lockup_inputs]} {
     # Setup only: with scan_en at 0 the latches' bits are never captured (above).
