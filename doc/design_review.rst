@@ -176,12 +176,13 @@ first plan.
        netlist passes; shift-mode hold at the latch inputs and at the first
        SI pins passed in the fourth and fifth whole runs (``runs/13_whole_signoff.rst``, ``runs/17_make_signoff.rst``).
        The timed shift simulation at FF (``make scan-sim-timed``,
-       ``runs/18_timed_shift.rst``) fails 15 of 16 chains with ``scan_in``
-       changed at the ``core_clk`` edge at the pin, since the constraints
-       count ``scan_in`` from the latch clock, 40 to 62 ps later; changed
-       60 ps after the edge, all 16 shift. Counting from the pin left four
-       latches' func and capture setup at SS negative after the hold
-       repair, so that change was taken back. Open.
+       ``runs/18_timed_shift.rst``) failed 15 of 16 chains on the layout
+       of fec77bc with ``scan_in`` changed at the ``core_clk`` edge at the
+       pin. Since commit 918f107 shift counts that change from the pin, and
+       func and capture cut setup alone from ``scan_in`` to the latches,
+       with its proof (check_layout's scan/lockup_loads on the final
+       layout); the timed simulation then passes all 16 chains. No whole
+       sign-off run has judged that layout yet.
    * - S6
      - A read of line X outstanding across a 10-cycle core reset returned after
        it and was taken as the new read of line Y with the same ID.

@@ -79,13 +79,14 @@ passes the latch at the falling edge 2 ns later, after the first G3 flop has
 taken the previous bit.
 
 The shift constraints give ``scan_in`` and ``scan_out`` 2.0 ns of the 4.0 ns
-period, with a minimum of 0, counted from the clock pin of ``scan_lockup_0``.
-The chip must therefore change ``scan_in`` no earlier than the latches'
-clock, which at FF arrives 40 to 62 ps after the ``core_clk`` edge at the
-block's pin. A ``scan_in`` changed exactly at that edge reaches some latches
-in 23 to 56 ps, before they close, and the timed shift simulation at FF then
-loses a bit or carries unknowns in 15 of the 16 chains; changed 60 ps after
-the edge, every chain shifts (run record Timed shift simulation at FF).
+period, counted from the clock pin of ``scan_lockup_0``, and count the
+earliest change of ``scan_in`` (a minimum of 0) from the ``core_clk`` edge at
+the block's pin. The chip may therefore change ``scan_in`` at that edge: the
+hold repair delays each ``scan_in`` so that the new bit reaches its latch
+after the latch has closed, and the timed shift simulation at FF with
+``scan_in`` changed at the pin's edge passes every chain (run record Timed
+shift simulation at FF). A ``scan_in`` that changes before the block's
+``core_clk`` edge is not allowed.
 The sixteen latches hang on one buffer at the top of the clock tree, and their
 clocks arrive 84 to 100 ps after the pin at SS and within 16 ps of each other
 (run record Stagger root, lockup latch clock and shift-mode repair). Each

@@ -649,7 +649,13 @@ layout flow, not in RTL. The latches take the undelayed clock from a buffer of
 their own at the top of the clock tree, not from its leaves, so that they close
 early and need little hold delay on ``scan_in``. The shift SDC constrains
 ``scan_in`` and ``scan_out`` against the undelayed ``core_clk`` where it reaches
-the latches (the clock pin of chain 0's latch). Every other port is constrained in
+the latches (the clock pin of chain 0's latch), save the earliest change of
+``scan_in``, which counts from the ``core_clk`` edge at the block's pin, where
+the tester launches it, 40 to 62 ps (FF) before the latches' clock. In func,
+capture and mbist, where ``scan_en`` is 0 and each latch reaches only its first
+flop's SI, setup from ``scan_in`` into the latches guards nothing and is cut,
+so that the hold delay that shift needs does not fail there; hold stays timed.
+Every other port is constrained in
 shift against the generated clock of its registers' group (``core_clk_g0`` to
 ``core_clk_g3``, one on each mux output), so that each group's port registers are
 judged against their own mean arrival. Where a port reaches several groups, an

@@ -2,17 +2,19 @@ Timed shift simulation at FF
 ============================
 
 Design review case S5 asked for a shift simulation with the layout's delays,
-at the fast corner, with ``scan_in`` changed at the undelayed clock edge as
-the tester drives it. ``make scan-sim-timed`` runs it on the final
-netlist. On the layout of commit fec77bc it failed: 15 of the 16 chains did
-not deliver their pattern. The cause was the hold of the lockup latches
-against a ``scan_in`` that changes at the edge at the ``core_clk`` port,
-which the shift constraints did not time. With ``scan_in`` changed 60 ps
-after the edge, every chain shifted. Commit 92ef248 counted the earliest
-``scan_in`` change from the pin's edge, and every chain then shifted, but
-the hold repair left four latches' func and capture setup at SS negative,
-so commit 1855c10 took the change back (section Attempted fix). The miss
-stays open.
+at the fast corner, with ``scan_in`` changed at the undelayed clock edge as the tester drives it.
+``make scan-sim-timed`` runs it on the final netlist. On the layout of
+commit fec77bc it failed: 15 of the 16 chains did not deliver their
+pattern. The cause was the hold of the lockup latches against a
+``scan_in`` that changes at the edge at the ``core_clk`` port, which the
+shift constraints did not time. With ``scan_in`` changed 60 ps after the
+edge, every chain shifted. Commit 92ef248 counted the earliest ``scan_in``
+change from the pin's edge, and every chain then shifted, but the hold
+repair left four latches' func and capture setup at SS negative, so commit
+1855c10 took the change back (section Attempted fix). Commit 918f107 counts
+the change from the pin again and cuts the setup check from ``scan_in`` to
+the latches in func and capture, with its proof; on that layout every
+chain shifts with ``scan_in`` changed at the pin's edge (section Fix).
 
 What was run
 ------------
@@ -215,19 +217,77 @@ written proof, and it changes the func constraints, so synthesis and the
 whole layout run again, followed by a whole sign-off run.
 
 A trial build in a folder of its own, from commit ea131be with the shift
-constraints and ECO of 92ef248 and, in ``func.sdc`` and ``capture.sdc``, a
-``set_false_path`` from ``scan_in*`` to the D pins of the sixteen
-``DLL*`` latches (mbist reads ``func.sdc``), ran the flow from synthesis.
-Its hold repair met every latch input without a delay cell (hold at the
-latch inputs 24.6 ps at FF in shift, against the ECO's margin of 15 ps),
-inserting 1,643 hold buffers for 138 failing ends. The timed shift
-simulation passed with ``scan_in`` at the pin's edge (16 chains, 0 failed,
-no failed timing check), and the views check timed func at SS with a
-worst setup of 25.4 ps and hold of 40.4 ps. These constraints are not
-committed: the false path needs its written proof, and the whole layout
-that they give needs a whole sign-off run. Until then the chip must change
-``scan_in`` no earlier than the latches' clock, as the integration notes
-say.
+constraints and ECO of 92ef248 and a ``set_false_path`` from ``scan_in*``
+to the D pins of the sixteen ``DLL*`` latches in ``func.sdc`` and
+``capture.sdc`` (mbist reads ``func.sdc``), ran the flow from synthesis and
+met every latch input without a delay cell. Commit 918f107 lands that form
+with the setup check alone cut (section Fix).
+
+Fix
+---
+
+Commit 918f107 changes three files of constraints and one check:
+
+- ``constraints/shift.sdc``: the minimum input delay of the scan ports
+  counts from the ``core_clk`` edge at the pin (as in 92ef248); the maximum
+  and the ``scan_out`` delays still count from ``scan_lockup_0/CLK``.
+- ``constraints/func.sdc`` and ``constraints/capture.sdc`` (and so mbist):
+  ``set_false_path -setup`` from ``scan_in*`` to the D pins of the
+  ``DLL*`` cells named ``scan_lockup_*``; hold stays timed. With
+  ``scan_en`` at 0 no bit that a latch holds is ever captured, so the SS
+  setup check there guards nothing, and it was the check that the FF hold
+  delay broke.
+- The proof, written beside the exception: each ``scan_in`` net reaches its
+  chain's latch alone and the latch's output reaches only the first flop's
+  SI, through buffers and delay cells (``scripts/check_layout.tcl``, new
+  item ``scan/lockup_loads``); that flop's SE comes from ``scan_en`` (item
+  ``scan/enable``); and an SDFH flop takes D whenever SE is 0. ``make
+  check-chains-final`` runs the scan items on the final layout and is among
+  the project scripts of ``make signoff``; ``make check-chains-case`` plants
+  a D pin on the output of a latch in ``tests/cases/bad_chains.def`` and
+  sees ``scan/lockup_loads`` fail, and now runs in the landing checks.
+
+The layout was rebuilt from synthesis. The netlist is the trial's, byte for
+byte (``build/flow/7_eco.v``, sha256 f89e3169...). From
+``build/flow/logs/7_eco.log``: the hold repair found 138 failing ends and
+inserted 1,643 hold buffers, and the latch step added no delay cell; the
+latch inputs' hold in shift at FF, with the ECO's 15 ps margin not yet
+taken off, ranges from 24.6 ps (``scan_lockup_15``) to 99.9 ps
+(``scan_lockup_10``). ``make scan-sim-timed``, with ``scan_in`` changed at
+the port's edge::
+
+    netlist: build/flow/7_eco.v sha256 f89e31697c226c6bb1e27025b1179ba1968961d1e081ea6f5ea60fb263be3684
+    sdf: build/timed_sim/7_eco_FF.sdf sha256 0c48f77fc9d208b016386e9066a6aa8a3cf87581e8af7c74735d77a106a96ca8
+    scan timed: 16 chains, 1874 cycles of 4000 ps, scan_in 0 ps after the rising edge
+    scan timed: the clock reaches scan_lockup_0 55.2 ps after the port
+    scan timed: 16 chains, 0 failed
+    [tchk] timing checks (...): 0 violation(s) on 0 instance(s)
+
+=====  =========  ==============  ============================
+chain  data (ps)  clock (ps)      data after the latest clock
+=====  =========  ==============  ============================
+0      107.3      52.5 to 60.1    47.2
+1      104.7      49.2 to 56.4    48.3
+2      103.7      51.3 to 58.8    44.9
+3      89.8       40.4 to 46.7    43.1
+4      81.7       40.5 to 46.7    35.0
+5      83.4       40.5 to 46.7    36.7
+6      93.3       40.1 to 46.3    47.0
+7      83.5       39.2 to 45.2    38.3
+8      84.4       42.4 to 48.7    35.7
+9      89.6       41.7 to 48.0    41.6
+10     118.2      49.6 to 56.9    61.3
+11     110.9      54.1 to 61.8    49.1
+12     93.5       47.4 to 54.3    39.2
+13     83.1       40.4 to 46.5    36.6
+14     84.4       40.2 to 46.3    38.1
+15     78.5       40.9 to 47.2    31.3
+=====  =========  ==============  ============================
+
+The views check of the same layout (``make views-check``) timed the
+hand-off netlist, SPEF and func SDC at SS with a worst setup of 25.4 ps
+and a worst hold of 40.4 ps, the setup worst being the clock gate of
+``u_l2_port`` as before.
 
 Planted fault
 -------------

@@ -26,6 +26,7 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 17  draining workload   PARTIAL        --       --        --      --       --    --           16_workload_signoff.rst
 18  timed shift at FF   FAIL           --       --        --      --       --    --           18_timed_shift.rst
 19  whole sign-off 5    OPEN           +24.2    0         +16.2   --       0     33,856 die   17_make_signoff.rst
+20  S5 scan_in fix      timed shift    --       --        --      --       --    --           18_timed_shift.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
