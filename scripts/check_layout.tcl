@@ -299,8 +299,9 @@ foreach group {0 1 2 3} {
 }
 
 # Scan loads of a net: the SI pins, latch inputs and ports that it reaches
-# through buffers and inverters, which hold repair may have put in.
-proc scan_loads {net} {
+# through buffers and inverters, which hold repair may have put in. With
+# others set, every other input pin that it reaches comes too, as kind other.
+proc scan_loads {net {others 0}} {
     set found {}
     set pending [list $net]
     while {[llength $pending]} {
@@ -320,32 +321,8 @@ proc scan_loads {net} {
                 lappend found [list latch $cell]
             } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 lappend pending [[$cell findITerm Y] getNet]
-            }
-        }
-    }
-    return $found
-}
-
-# Loads of a scan net other than the chain's next element: every input pin
-# that it reaches through buffers, delay cells and inverters, save those
-# cells' inputs, SI pins and lockup latch D pins.
-proc other_loads {net} {
-    set found {}
-    set pending [list $net]
-    set seen {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set cell [$iterm getInst]
-            set master [[$cell getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-                lappend pending [[$cell findITerm Y] getNet]
-            } elseif {!(([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D"))} {
-                lappend found "[$cell getName]/$pin"
+            } elseif {$others} {
+                lappend found [list other "[$cell getName]/$pin"]
             }
         }
     }
@@ -379,8 +356,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
         if {[source_port [[$latch findITerm CLK] getNet]] ne "core_clk"} {
             lappend lockups "[$latch getName] not on the undelayed core_clk"
         }
-        foreach load [concat [other_loads $net] [other_loads [[$latch findITerm Q] getNet]]] {
-            lappend lockup_loads "chain $chain also reaches $load"
+        foreach load [concat [scan_loads $net 1] [scan_loads [[$latch findITerm Q] getNet] 1]] {
+            if {[lindex $load 0] eq "other"} { lappend lockup_loads "chain $chain also reaches [lindex $load 1]" }
         }
         if {[llength [scan_loads [[$latch findITerm Q] getNet]]] != 1} {
             lappend lockup_loads "[$latch getName] drives [llength [scan_loads [[$latch findITerm Q] getNet]]] scan loads"
