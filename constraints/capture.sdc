@@ -42,19 +42,21 @@ port_budget core_clk [expr {$core_period / 2.0}] {core_rst_n test_mode scan_en s
 port_budget core_clk [expr {$core_period / 2.0}] {ahb_* fab_rst_n}
 
 # SCAN LATCH INPUTS
-# Setup from scan_in to the lockup latches is cut in this mode, and hold
-# stays timed. Reason: with scan_en at 0 (case analysis above) no bit that a
-# latch holds is ever captured, while shift must delay scan_in at FF until the
-# latches have closed (constraints/shift.sdc), and that delay broke this
-# setup check at SS, which guards nothing here (runs/18_timed_shift.rst).
+# Setup from scan_in to the lockup latches has two core clock cycles in this
+# mode, and hold stays at the launch edge. Reason: with scan_en at 0 (case
+# analysis above) no bit that a latch holds is ever captured, so any number
+# of cycles is true, while shift must delay scan_in at FF until the latches
+# have closed (constraints/shift.sdc), and that delay broke the one-cycle
+# setup check at SS here, which guards nothing (runs/18_timed_shift.rst). The
+# path stays timed, so scan_in stays a synchronous input of this mode.
 # Proof: each scan_in net reaches its chain's lockup latch alone, and the
 # latch's output reaches only the SI pin of the chain's first flop
 # (check_layout.tcl, item scan/lockup_loads, run on the final layout by make
 # check-chains-final); that flop's SE comes from scan_en (item scan/enable);
 # and an SDFH flop takes D whenever SE is 0 (its Liberty function). Before
-# the chains are stitched there are no latches, and nothing is cut.
-# The latches are found among all cells by their master and name, so that
-# no query names a cell that the netlist does not have yet.
+# the chains are stitched there are no latches, and nothing is relaxed. The
+# latches are found among all cells by their master and name, so that no
+# query names a cell that the netlist does not have yet.
 set lockup_inputs {}
 foreach latch [get_cells -quiet -filter "ref_name =~ DLL*" *] {
     if {[string match scan_lockup_* [get_full_name $latch]]} {
@@ -62,8 +64,10 @@ foreach latch [get_cells -quiet -filter "ref_name =~ DLL*" *] {
     }
 }
 if {[llength $lockup_inputs]} {
-    # Setup only: with scan_en at 0 the latches' bits are never captured (above).
-    set_false_path -setup -from [get_ports scan_in*] -to $lockup_inputs
+    # Two cycles for setup: with scan_en at 0 the latches' bits are never captured (above).
+    set_multicycle_path -setup 2 -from [get_ports scan_in*] -to $lockup_inputs
+    # Hold back at the launch edge, where it was before the setup was moved.
+    set_multicycle_path -hold 1 -from [get_ports scan_in*] -to $lockup_inputs
 }
 
 # TAP PORTS
