@@ -178,9 +178,9 @@ first plan.
        The timed shift simulation at FF (``make scan-sim-timed``,
        ``runs/18_timed_shift.rst``) failed 15 of 16 chains on the layout
        of fec77bc with ``scan_in`` changed at the ``core_clk`` edge at the
-       pin. Since commit 918f107 shift counts that change from the pin, and
-       func and capture cut setup alone from ``scan_in`` to the latches,
-       with its proof (check_layout's scan/lockup_loads on the final
+       pin. Since commit 4c60d03 shift counts that change from the pin, and
+       func and capture give the path from ``scan_in`` to the latches two
+       cycles for setup, with its proof (check_layout's scan/lockup_loads on the final
        layout); the timed simulation then passes all 16 chains. No whole
        sign-off run has judged that layout yet.
    * - S6

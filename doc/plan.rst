@@ -653,8 +653,9 @@ the latches (the clock pin of chain 0's latch), save the earliest change of
 ``scan_in``, which counts from the ``core_clk`` edge at the block's pin, where
 the tester launches it, 40 to 62 ps (FF) before the latches' clock. In func,
 capture and mbist, where ``scan_en`` is 0 and each latch reaches only its first
-flop's SI, setup from ``scan_in`` into the latches guards nothing and is cut,
-so that the hold delay that shift needs does not fail there; hold stays timed.
+flop's SI, setup from ``scan_in`` into the latches guards nothing and has two
+cycles, so that the hold delay that shift needs does not fail there; hold stays
+at the launch edge.
 Every other port is constrained in
 shift against the generated clock of its registers' group (``core_clk_g0`` to
 ``core_clk_g3``, one on each mux output), so that each group's port registers are

@@ -11,10 +11,11 @@ shift constraints did not time. With ``scan_in`` changed 60 ps after the
 edge, every chain shifted. Commit 92ef248 counted the earliest ``scan_in``
 change from the pin's edge, and every chain then shifted, but the hold
 repair left four latches' func and capture setup at SS negative, so commit
-1855c10 took the change back (section Attempted fix). Commit 918f107 counts
-the change from the pin again and cuts the setup check from ``scan_in`` to
-the latches in func and capture, with its proof; on that layout every
-chain shifts with ``scan_in`` changed at the pin's edge (section Fix).
+1855c10 took the change back (section Attempted fix). Commit 4c60d03 counts
+the change from the pin again and gives the path from ``scan_in`` to the
+latches two cycles for setup in func and capture, with its proof; on that
+layout every chain shifts with ``scan_in`` changed at the pin's edge
+(section Fix).
 
 What was run
 ------------
@@ -220,23 +221,22 @@ A trial build in a folder of its own, from commit ea131be with the shift
 constraints and ECO of 92ef248 and a ``set_false_path`` from ``scan_in*``
 to the D pins of the sixteen ``DLL*`` latches in ``func.sdc`` and
 ``capture.sdc`` (mbist reads ``func.sdc``), ran the flow from synthesis and
-met every latch input without a delay cell. Commit 918f107 lands that form
-with the setup check alone cut (section Fix).
+met every latch input without a delay cell.
 
 Fix
 ---
 
-Commit 918f107 changes three files of constraints and one check:
+Commit 4c60d03 stands on three files of constraints and one check:
 
 - ``constraints/shift.sdc``: the minimum input delay of the scan ports
   counts from the ``core_clk`` edge at the pin (as in 92ef248); the maximum
   and the ``scan_out`` delays still count from ``scan_lockup_0/CLK``.
 - ``constraints/func.sdc`` and ``constraints/capture.sdc`` (and so mbist):
-  ``set_false_path -setup`` from ``scan_in*`` to the D pins of the
-  ``DLL*`` cells named ``scan_lockup_*``; hold stays timed. With
-  ``scan_en`` at 0 no bit that a latch holds is ever captured, so the SS
-  setup check there guards nothing, and it was the check that the FF hold
-  delay broke.
+  ``set_multicycle_path -setup 2`` from ``scan_in*`` to the D pins of the
+  ``DLL*`` cells named ``scan_lockup_*``, and ``-hold 1`` so that hold
+  stays at the launch edge. With ``scan_en`` at 0 no bit that a latch holds
+  is ever captured, so any number of cycles is true there, and the one-cycle
+  setup check at SS was the check that the FF hold delay broke.
 - The proof, written beside the exception: each ``scan_in`` net reaches its
   chain's latch alone and the latch's output reaches only the first flop's
   SI, through buffers and delay cells (``scripts/check_layout.tcl``, new
@@ -247,47 +247,60 @@ Commit 918f107 changes three files of constraints and one check:
   a D pin on the output of a latch in ``tests/cases/bad_chains.def`` and
   sees ``scan/lockup_loads`` fail, and now runs in the landing checks.
 
-The layout was rebuilt from synthesis. The netlist is the trial's, byte for
-byte (``build/flow/7_eco.v``, sha256 f89e3169...). From
-``build/flow/logs/7_eco.log``: the hold repair found 138 failing ends and
-inserted 1,643 hold buffers, and the latch step added no delay cell; the
-latch inputs' hold in shift at FF, with the ECO's 15 ps margin not yet
-taken off, ranges from 24.6 ps (``scan_lockup_15``) to 99.9 ps
-(``scan_lockup_10``). ``make scan-sim-timed``, with ``scan_in`` changed at
-the port's edge::
+Commit 918f107 first cut the setup check with ``set_false_path -setup``.
+Its layout also passed the timed simulation (138 failing hold ends, 1,643
+hold buffers, func at SS +25.4 ps in the views check), but sign-off's
+crossing check takes an input with a false path as asynchronous, and the
+whole run started on 4701b21 failed crossings in func, capture and mbist::
 
-    netlist: build/flow/7_eco.v sha256 f89e31697c226c6bb1e27025b1179ba1968961d1e081ea6f5ea60fb263be3684
-    sdf: build/timed_sim/7_eco_FF.sdf sha256 0c48f77fc9d208b016386e9066a6aa8a3cf87581e8af7c74735d77a106a96ca8
+    fail unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[9] (asynchronous) to scan_lockup_9 (core_clk).
+
+That run was stopped. A listed crossing would have needed a bound on an
+input that carries nothing in those modes; the multicycle path keeps the
+path timed and ``scan_in`` synchronous, and ``signoff run ... --only
+crossings`` on the rebuilt layout passed 10 of 10 with no new entry.
+
+The layout was rebuilt from synthesis (``build/flow/7_eco.v``, sha256
+5d85579d...). From ``build/flow/logs/7_eco.log``: the hold repair found 92
+failing ends and inserted 1,579 hold buffers, and the latch step added no
+delay cell; the latch inputs' hold in shift at FF, with the ECO's 15 ps
+margin not yet taken off, ranges from 25.5 ps (``scan_lockup_15``) to
+97.2 ps (``scan_lockup_10``). ``make scan-sim-timed``, with ``scan_in``
+changed at the port's edge::
+
+    netlist: build/flow/7_eco.v sha256 5d85579d7408a6e56b965473690c7295dac5fb78cc8bbee56313bf6b29e3fce4
+    sdf: build/timed_sim/7_eco_FF.sdf sha256 fcdf3dd850ba4627a427437b7c2ef4bc04f5ffb0d30f12d2cd050d10c9b2a7ae
     scan timed: 16 chains, 1874 cycles of 4000 ps, scan_in 0 ps after the rising edge
-    scan timed: the clock reaches scan_lockup_0 55.2 ps after the port
+    scan timed: the clock reaches scan_lockup_0 54.5 ps after the port
     scan timed: 16 chains, 0 failed
     [tchk] timing checks (...): 0 violation(s) on 0 instance(s)
 
 =====  =========  ==============  ============================
 chain  data (ps)  clock (ps)      data after the latest clock
 =====  =========  ==============  ============================
-0      107.3      52.5 to 60.1    47.2
-1      104.7      49.2 to 56.4    48.3
-2      103.7      51.3 to 58.8    44.9
-3      89.8       40.4 to 46.7    43.1
-4      81.7       40.5 to 46.7    35.0
-5      83.4       40.5 to 46.7    36.7
-6      93.3       40.1 to 46.3    47.0
-7      83.5       39.2 to 45.2    38.3
-8      84.4       42.4 to 48.7    35.7
-9      89.6       41.7 to 48.0    41.6
-10     118.2      49.6 to 56.9    61.3
-11     110.9      54.1 to 61.8    49.1
-12     93.5       47.4 to 54.3    39.2
-13     83.1       40.4 to 46.5    36.6
-14     84.4       40.2 to 46.3    38.1
-15     78.5       40.9 to 47.2    31.3
+0      107.6      51.8 to 59.4    48.2
+1      103.0      48.7 to 55.9    47.1
+2      101.6      50.7 to 58.2    43.4
+3      92.4       39.9 to 46.1    46.3
+4      90.4       40.0 to 46.1    44.3
+5      87.4       40.0 to 46.1    41.3
+6      85.9       39.6 to 45.7    40.2
+7      83.1       38.7 to 44.7    38.4
+8      88.4       42.1 to 48.4    40.0
+9      90.0       41.4 to 47.7    42.3
+10     109.3      49.1 to 56.4    52.9
+11     110.2      53.5 to 61.2    49.0
+12     92.5       47.0 to 53.9    38.6
+13     83.6       40.2 to 46.2    37.4
+14     84.8       39.9 to 46.0    38.8
+15     79.0       40.3 to 46.6    32.4
 =====  =========  ==============  ============================
 
 The views check of the same layout (``make views-check``) timed the
-hand-off netlist, SPEF and func SDC at SS with a worst setup of 25.4 ps
-and a worst hold of 40.4 ps, the setup worst being the clock gate of
-``u_l2_port`` as before.
+hand-off netlist, SPEF and func SDC at SS with a worst setup of 18.1 ps, at
+the L2 line register ``u_l2_port.line_q``, and a worst hold of 40.0 ps.
+The latch inputs there read +549.0 ps of setup (two cycles, no time
+borrowed) and +368.3 ps of hold.
 
 Planted fault
 -------------
