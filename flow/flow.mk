@@ -17,7 +17,7 @@ global: $(FLOW)/4_global.odb
 detail: $(FLOW)/5_detail.odb
 place: detail
 report: $(FLOW)/reports/5_detail_func_timing.rpt $(FLOW)/reports/5_detail_capture_timing.rpt
-picture: $(FLOW)/5_detail.png
+picture: $(FLOW)/5_detail.png $(FLOW)/7_eco.png
 macro-views: $(FLOW)/macros/fakeram_256x64.lib $(FLOW)/macros/fakeram7_128x64.lib
 chains: $(FLOW)/5_1_chains.odb
 cts: $(FLOW)/5_2_cts.odb
@@ -131,6 +131,10 @@ $(FLOW)/reports/5_detail_%_timing.rpt: $(STAMPS)/report
 
 $(FLOW)/5_detail.png: $(FLOW)/5_detail.odb flow/picture.tcl
 	$(VIEW_CMD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+
+# The routed layout after the ECO; doc/layout.png is a copy of it.
+$(FLOW)/7_eco.png: $(FLOW)/7_eco.def flow/picture.tcl
+	STAGE=7_eco $(VIEW_CMD) flow/picture.tcl > $(LOGS)/picture_7_eco.log 2>&1 || (tail -20 $(LOGS)/picture_7_eco.log; exit 1)
 
 # MACRO VIEWS FOR SIGN-OFF
 $(FLOW)/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/macro_views.tcl
