@@ -1,12 +1,12 @@
 Zincite-ITP integration notes
 =============================
 
-``zincite_itp`` is a flat ASAP7 hard block with 12 SRAM macros and 84,131
+``zincite_itp`` is a flat ASAP7 hard block with 12 SRAM macros and 84,164
 standard cells after the hold ECO. Its die is 150.714 x 224.640 um, with the
 core 2.16 um inside each edge, and its core clock runs at 900 MHz. The
 behaviour at the ports is given in the Zincite-ITP interface, and the budgets
 and margins are derived in the Zincite-ITP specification. Measured figures
-come from the layout that commit 296ed68 builds, each with the run record
+come from the layout that commit 4c60d03 builds, each with the run record
 that made it.
 
 Clocks
@@ -26,8 +26,8 @@ clock        period                                        driven by
 
 The constraints take a setup uncertainty of 3% of each period, a hold
 uncertainty of 8 ps and 5% OCV early and late on cells and nets at every
-corner. In functional mode the core clock reaches the registers 342 to 363 ps
-after its pin at SS, with group means of 346.9 to 359.6 ps (run record Fourth
+corner. In functional mode the core clock reaches the registers 341 to 362 ps
+after its pin at SS, with group means of 346.5 to 360.0 ps (run record Sixth
 whole sign-off run, section Own checks). The chip's timing must take that arrival, not the pin, as the block's
 clock edge, because the port budgets below count from it.
 
@@ -52,15 +52,15 @@ group selects its tap while ``test_mode`` and ``scan_en`` are both high, and
 the undelayed clock otherwise. G0 passes through a mux as well, which gives
 all four groups the same cell delay. The arrivals below are the late rising
 edges at the mux outputs without derate (``make check-stagger``, run record
-Fourth whole sign-off run). The check fails a step at SS more than 10%
+Sixth whole sign-off run). The check fails a step at SS more than 10%
 away from 250 ps.
 
 ====== ======== ======== ======== ======== ===================
 corner G0 (ps)  G1 (ps)  G2 (ps)  G3 (ps)  steps (ps)
 ====== ======== ======== ======== ======== ===================
-SS     119.9    354.3    614.9    861.2    234.4, 260.6, 246.3
-TT     85.1     250.4    431.2    603.5    165.3, 180.8, 172.3
-FF     64.9     193.7    331.4    464.4    128.8, 137.7, 133.0
+SS     119.9    354.6    613.1    859.3    234.7, 258.5, 246.2
+TT     85.1     250.6    430.3    602.6    165.5, 179.7, 172.3
+FF     64.9     193.7    331.5    464.5    128.8, 137.8, 133.0
 ====== ======== ======== ======== ======== ===================
 
 The group muxes and the fabric clock mux are plain AND-OR cells without glitch
@@ -239,15 +239,15 @@ chip's to add on top of it.
 ============================== ============ ============ ======================================
 workload and analysis          VDD (mV)     VSS (mV)     run record
 ============================== ============ ============ ======================================
-full load, sign-off            6.14 (0.88%) 5.07 (0.72%) Sign-off of the draining workload
-full load, ``make ir-maps``    7.19 (1.03%) 5.84 (0.83%) Fourth whole sign-off run
-shift, ``make check-shift-ir`` 2.43         2.42         Fourth whole sign-off run
+full load, sign-off            5.85 (0.84%) 5.65 (0.81%) Sixth whole sign-off run
+full load, ``make ir-maps``    6.87 (0.98%) 6.42 (0.92%) Sixth whole sign-off run
+shift, ``make check-shift-ir`` 2.40         2.39         Sixth whole sign-off run
 ============================== ============ ============ ======================================
 
 Sign-off's figures are at the power of the whole workload run that the same
-run measured, 39.84 mW. The ``make ir-maps`` and ``make check-shift-ir``
-rows were measured on the same layout beside the fourth whole run, the
-full-load map with the testbench of commit 6e25a2c. All three rows rest on the estimated macro power
+run measured, 39.82 mW. The ``make ir-maps`` and ``make check-shift-ir``
+rows were measured on the same layout among the project scripts of the
+sixth whole run, the full-load map with the testbench of commit 6e25a2c. All three rows rest on the estimated macro power
 below.
 
 Views for the chip
@@ -281,8 +281,9 @@ Two inputs to the figures above are estimates, and they stay in the views:
   twice. The shift IR check takes 0.3 mW per macro. Power and every IR figure
   are estimates.
 
-The block is not signed off. The fourth whole sign-off run ended SIGNOFF FAIL
-with 24 checks passed, because the audit of the constraints did not finish
-in every mode (run record Fourth whole sign-off run). Shift's audit would
+The block is not signed off. The sixth whole sign-off run ended SIGNOFF OPEN
+with 23 checks passed and the four checks of the constraint audit open on
+the tool rows of the pending list, because shift's audit does not finish
+(run record Sixth whole sign-off run). Shift's audit would
 take about 11 hours, and stands open with the checks that stand in for it
 (run record Cost of the constraint audit).

@@ -18,12 +18,12 @@ zincite_itp,bench_walks_delta,45
 zincite_itp,bench_walks_demand,136
 zincite_itp,bench_walks_lookahead,33
 zincite_itp,bench_walks_outstanding_max,6
-zincite_itp,cell_area_um2,12428.8
+zincite_itp,cell_area_um2,12408.2
 zincite_itp,core_area_um2,32253.5
 zincite_itp,die_area_um2,33856.4
-zincite_itp,hold_slack_ns,0.016233
+zincite_itp,hold_slack_ns,0.0147
 zincite_itp,period_ns,1.111
-zincite_itp,power_mw,39.8416
+zincite_itp,power_mw,39.8182
 zincite_itp,setup_slack_ns,0
 zincite_itp,synth_cells,72368
-zincite_itp,wire_length_um,548022
+zincite_itp,wire_length_um,546842
