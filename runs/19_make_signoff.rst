@@ -12,8 +12,8 @@ signoff/zincite_itp.toml -j 8 --record --out build/signoff/full`` from
 the build in which the timed simulation ran. The landing checks of 4c60d03
 ran beside it on a clean clone from 08:39 to 08:48, through the rebuild and
 the first two minutes of the whole run; after that nothing else ran on the
-machine but the short reads of its reports that this record quotes and one
-picture of the layout (11 s).
+machine but the short reads of its reports that this record quotes, the
+document builds and one picture of the layout (11 s).
 
 A first start of the same command on commit 4701b21, where func and capture
 cut setup from ``scan_in`` to the latches with a false path, was stopped at
@@ -152,9 +152,9 @@ check                       figure                                              
 ``ir-maps``                 full load 6.87 mV VDD, 6.42 mV VSS                     written
 ``check-stagger``           SS steps 234.7, 258.5, 246.2 ps (250 ps +-10%)         PASS
 ``check-clock-tree``        skew G0 7.6, G1 13.0, G2 11.3, G3 14.2 ps (30 ps)      PASS
-``check-shift-spread``        G0 4.3, G1 9.6, G2 5.6, G3 10.5 ps (limit 200 ps)       PASS
-``scan-sim-timed``            16 chains shift at FF, ``scan_in`` at the pin's edge      PASS
-``views-check``               every hand-off view loads and holds what it must       PASS
+``check-shift-spread``      G0 4.3, G1 9.6, G2 5.6, G3 10.5 ps (limit 200 ps)      PASS
+``scan-sim-timed``          16 chains shift at FF, ``scan_in`` at the pin's edge   PASS
+``views-check``             every hand-off view loads and holds what it must       PASS
 =========================== ====================================================== ========
 
 ``make signoff`` then printed ``make signoff: PASS`` at 13:20:05 and exited
