@@ -7,7 +7,7 @@ with the change made to the plan and what covers it now. That is a testbench run
 (``+test=<name>`` of ``tb/zincite_itp_tb.sv``, all twelve of which pass), a flow
 stage or a sign-off check. Where the covering run does not exist yet, the row says
 so. Every testbench run named below passed in sign-off's bench and gate-level
-checks of the fourth, fifth and sixth whole runs (``runs/13_whole_signoff.rst``, ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``). Rows S1 to S6
+checks of the fourth, fifth and sixth whole runs and the release run (``runs/13_whole_signoff.rst``, ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``, ``runs/20_release.rst``). Rows S1 to S6
 come from a second review of the plan, and each of them held against the
 first plan.
 
@@ -81,7 +81,7 @@ first plan.
      - The synchronized reset enables every clock gate of its domain.
      - ``+test=reset_core``, and every testbench run in four-state simulation
        on RTL (make sim-four-state), and the four-state reset run of the
-       routed netlist (make check-xprop, ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``).
+       routed netlist (make check-xprop, ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``, ``runs/20_release.rst``).
    * - R9
      - In shift the macros' unconditioned 50 ps input hold checks saw drivers
        of other groups launching about 130 to 400 ps early at FF.
@@ -90,17 +90,17 @@ first plan.
        wrapper and its MBIST stage share one group.
      - the netlist shift simulation (make scan-sim) asserts that no macro is
        enabled or clocked in shift, and passes; sign-off shift-mode hold
-       passed at SS, TT and FF in the fourth, fifth and sixth whole runs
+       passed at SS, TT and FF in the fourth, fifth and sixth whole runs and the release run
        (``runs/13_whole_signoff.rst``,
-       ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``)
+       ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``, ``runs/20_release.rst``)
    * - R10
      - Sign-off added its macro power to the fakeram Liberty's own 2.5 mW, giving
        5.5 mW per macro instead of 3.0 (0.8 instead of 0.3 in shift).
      - serious
      - Sign-off reads macro Liberty copies without power tables.
-     - sign-off power and IR passed in the fourth, fifth and sixth whole runs
+     - sign-off power and IR passed in the fourth, fifth and sixth whole runs and the release run
        (``runs/13_whole_signoff.rst``,
-       ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``); shift IR by make check-shift-ir at
+       ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``, ``runs/20_release.rst``); shift IR by make check-shift-ir at
        0.3 mW a macro, in the same record.
    * - R11
      - Chains run G3 to G0, so no single mean arrival of ``core_clk`` kept the
@@ -109,7 +109,7 @@ first plan.
      - A generated clock on each group mux, and each port constrained against
        its register's group clock (scan ports changed by S5).
      - sign-off shift-mode timing at SS, TT and FF, with port hold, passed in
-       the fourth, fifth and sixth whole runs (``runs/13_whole_signoff.rst``, ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``); the port window
+       the fourth, fifth and sixth whole runs and the release run (``runs/13_whole_signoff.rst``, ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``, ``runs/20_release.rst``); the port window
        in shift by make check-shift-spread, every register within 10.0 ps of
        its group clock's mean (``runs/15_audit_cost.rst``), since sign-off's
        audit of the constraints does not finish in shift
@@ -120,16 +120,16 @@ first plan.
      - 1.0 ns only where ``fab_clk`` runs. In shift and capture the AHB ports
        take half the period.
      - sign-off capture-mode setup and hold passed at SS, TT and FF in the
-       fourth, fifth and sixth whole runs (``runs/13_whole_signoff.rst``,
-       ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``)
+       fourth, fifth and sixth whole runs and the release run (``runs/13_whole_signoff.rst``,
+       ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``, ``runs/20_release.rst``)
    * - R13
      - The delay cells are about 47% faster at FF, so a 250 ps step is about 134
        ps there.
      - minor
      - Steps are SS figures, given at SS, TT and FF in the plan.
      - make check-stagger on the routed layout at SS, TT and FF, which
-       passes with steps of 234.4, 260.6 and 246.3 ps at SS
-       (``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``)
+       passes with steps of 234.7, 258.5 and 246.2 ps at SS
+       (``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``, ``runs/20_release.rst``)
    * - R14
      - After a core reset alone the core's configuration went back to defaults
        while the registers still read the programmed values.
@@ -174,7 +174,7 @@ first plan.
      - the lockup latches are in the layout, clocked from a buffer of their
        own at the top of the tree, and the shift simulation of the stitched
        netlist passes; shift-mode hold at the latch inputs and at the first
-       SI pins passed in the fourth, fifth and sixth whole runs (``runs/13_whole_signoff.rst``, ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``).
+       SI pins passed in the fourth, fifth and sixth whole runs and the release run (``runs/13_whole_signoff.rst``, ``runs/17_make_signoff.rst``, ``runs/19_make_signoff.rst``, ``runs/20_release.rst``).
        The timed shift simulation at FF (``make scan-sim-timed``,
        ``runs/18_timed_shift.rst``) failed 15 of 16 chains on the layout
        of fec77bc with ``scan_in`` changed at the ``core_clk`` edge at the
@@ -182,7 +182,7 @@ first plan.
        func and capture give the path from ``scan_in`` to the latches two
        cycles for setup, with its proof (check_layout's scan/lockup_loads on the final
        layout); the timed simulation then passes all 16 chains, and the
-       sixth whole run judged that layout (``runs/19_make_signoff.rst``),
+       sixth whole run and the release run judged that layout (``runs/19_make_signoff.rst``, ``runs/20_release.rst``),
        shift-mode hold at the latch inputs counted from the pin at least
        14.7 ps at FF.
    * - S6

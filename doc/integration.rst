@@ -27,9 +27,10 @@ clock        period                                        driven by
 The constraints take a setup uncertainty of 3% of each period, a hold
 uncertainty of 8 ps and 5% OCV early and late on cells and nets at every
 corner. In functional mode the core clock reaches the registers 341 to 362 ps
-after its pin at SS, with group means of 346.5 to 360.0 ps (run record Sixth
-whole sign-off run, section Own checks). The chip's timing must take that arrival, not the pin, as the block's
-clock edge, because the port budgets below count from it.
+after its pin at SS, with group means of 346.5 to 360.0 ps (run record Release
+1.0 run, section Own checks). The chip's timing must take that arrival, not
+the pin, as the block's clock edge, because the port budgets below count from
+it.
 
 ========== ============= =========== ========== ======================= ================
 mode       ``test_mode`` ``scan_en`` core clock group clocks            fabric flops on
@@ -52,7 +53,7 @@ group selects its tap while ``test_mode`` and ``scan_en`` are both high, and
 the undelayed clock otherwise. G0 passes through a mux as well, which gives
 all four groups the same cell delay. The arrivals below are the late rising
 edges at the mux outputs without derate (``make check-stagger``, run record
-Sixth whole sign-off run). The check fails a step at SS more than 10%
+Release 1.0 run). The check fails a step at SS more than 10%
 away from 250 ps.
 
 ====== ======== ======== ======== ======== ===================
@@ -101,10 +102,10 @@ macros are not on the chains. In shift the SRAM wrappers stop the macro
 clocks, and the macros are tested by March C- through the TAP. The zero-delay
 shift simulation of the final netlist flushes all 16 chains (``make
 scan-sim``). The timed shift simulation (``make scan-sim-timed``) shifts a
-random pattern through all 16 chains with the layout's delays at FF. It
-fails with ``scan_in`` changed at the ``core_clk`` edge at the pin, as given
-above, and passes with ``scan_in`` changed 60 ps later. SS and TT are not
-simulated with delays.
+random pattern through all 16 chains with the layout's delays at FF, with
+``scan_in`` changed at the ``core_clk`` edge at the pin, and every chain
+passes (run record Release 1.0 run). SS and TT are not simulated with
+delays.
 
 Resets
 ------
@@ -231,24 +232,34 @@ and rows at y = 16.360, 66.360, 116.360, 166.360 and 216.360 um.
 Each bump feeds its rail at three points on each M9 strap of that rail under
 its pad, 48 points of VDD and 42 of VSS. ``make bump-feeds`` writes them, and
 the ``[power]`` section of ``signoff/zincite_itp.toml`` lists them as the
-only sources. The IR figures below are therefore counted from the bumps. The
-limit of 2.4% of 0.7 V (16.8 mV) per rail at full-load power belongs to the
-block alone. The drop above the bumps, in the bumps and the package, is the
-chip's to add on top of it.
+only sources. The IR figures below are therefore counted from the bumps, and
+they belong to the block alone. The drop above the bumps, in the bumps and the
+package, is the chip's to add on top of them.
 
-============================== ============ ============ ======================================
-workload and analysis          VDD (mV)     VSS (mV)     run record
-============================== ============ ============ ======================================
-full load, sign-off            5.85 (0.84%) 5.65 (0.81%) Sixth whole sign-off run
-full load, ``make ir-maps``    6.87 (0.98%) 6.42 (0.92%) Sixth whole sign-off run
-shift, ``make check-shift-ir`` 2.40         2.39         Sixth whole sign-off run
-============================== ============ ============ ======================================
+The limit is 3% of 0.7 V (21.0 mV) per rail at 1.25 times the testbench's
+full-load power. Static drop is linear in current, so a figure at 1.25 times
+is the figure at 1.0 times multiplied by 1.25, and the limit at 1.0 times is
+2.4% (16.8 mV), which is the bar of the limits file. The table gives both. The
+power is what each analysis was given at 1.0 times, macros included.
 
-Sign-off's figures are at the power of the whole workload run that the same
-run measured, 39.82 mW. The ``make ir-maps`` and ``make check-shift-ir``
-rows were measured on the same layout among the project scripts of the
-sixth whole run, the full-load map with the testbench of commit 6e25a2c. All three rows rest on the estimated macro power
-below.
+============================== ======= ============ ============ ============ ============
+workload and analysis          power   VDD, 1.0x    VSS, 1.0x    VDD, 1.25x   VSS, 1.25x
+                               (mW)    (mV)         (mV)         (mV)         (mV)
+============================== ======= ============ ============ ============ ============
+full load, sign-off            39.82   5.85 (0.84%) 5.65 (0.81%) 7.31 (1.04%) 7.06 (1.01%)
+full load, ``make ir-maps``    49.30   6.87 (0.98%) 6.42 (0.92%) 8.59 (1.23%) 8.03 (1.15%)
+shift, ``make check-shift-ir`` 19.61   2.40 (0.34%) 2.39 (0.34%) 3.00 (0.43%) 2.99 (0.43%)
+============================== ======= ============ ============ ============ ============
+
+Every figure comes from the release layout (run record Release 1.0 run), the
+full-load rows with the testbench of commit 6e25a2c. Sign-off takes the
+standard-cell power averaged over the whole workload test (11.80 mW) and the
+macros' 28.01 mW. ``make ir-maps`` takes the standard-cell power of the load
+window alone (21.28 mW), the 2,000 cycles of the same test with a request in
+every cycle, and 28.0 mW of macros, so its figure is the higher one. Both find the worst node at the same
+clock buffer. The release record compares the two analyses. ``doc/ir_load.png``
+is drawn at 1.0 times, 49.30 mW, and ``doc/ir_shift.png`` at 1.0 times, 19.61
+mW. All rows rest on the estimated macro power below.
 
 Views for the chip
 ------------------
@@ -281,9 +292,9 @@ Two inputs to the figures above are estimates, and they stay in the views:
   twice. The shift IR check takes 0.3 mW per macro. Power and every IR figure
   are estimates.
 
-The block is not signed off. The sixth whole sign-off run ended SIGNOFF OPEN
-with 23 checks passed and the four checks of the constraint audit open on
-the tool rows of the pending list, because shift's audit does not finish
-(run record Sixth whole sign-off run). Shift's audit would
-take about 11 hours, and stands open with the checks that stand in for it
-(run record Cost of the constraint audit).
+The block is not signed off. Its release run ended SIGNOFF OPEN with
+24 checks passed and the four checks of the constraint audit open on the
+tool rows of the pending list, because shift's audit does not finish (run
+record Release 1.0 run). Shift's audit would take about 11 hours, and stands
+open with the checks that stand in for it (run record Cost of the
+constraint audit).

@@ -516,9 +516,79 @@ Macro placement
   1.08 um halo and channels of at least 14 um so that the rows beside them get
   taps.
 
-The SRAM clock pins hang on the register tree. Their arrival is set early by about
-their 50 ps input hold plus derate, so the address and data inputs of all 12
-macros meet hold without buffer chains, and the read cycle gains the same amount.
+Macro clocks
+~~~~~~~~~~~~
+
+The SRAM clock pins hang on the register tree, each behind the clock gate in its
+wrapper. The plan set every macro clock 60 ps ahead of the mean register arrival
+(the macros' 50 ps input hold plus derate), so that the address and data inputs
+of all 12 macros would meet hold without buffers and the read cycle would gain the
+same time.
+
+The layout builds it as follows. The tree builder leaves the macro clock pins out.
+After it, the flow moves each macro's clock gate up the built tree one buffer at
+a time, until the estimated macro clock arrival is 60 ps ahead of the mean
+register arrival at the slow corner or the tree has no buffer above. A gate that
+moves does not hang on the net of the tree that it chose, which would slow every
+register below that net. It hangs on a copy of that net's driver
+(``macro_clock_buffer_0`` to ``macro_clock_buffer_3``), placed beside it on the
+same input. The step does not count the copy's load or the wire to the gate, so
+the lead comes out short of 60 ps. The hold repair then puts buffers ahead of
+the macro inputs that still miss hold, and the read cycle keeps the lead that was
+built.
+
+The figures of the four prefetch-TLB macros in the release layout are below. The
+clock arrival is the clock tree stage's own estimate at the slow corner, against
+a mean register arrival of 347.1 ps (``build/flow/logs/5_2_cts.log``). The
+buffers are those of the hold repair (named ``hold``) between each macro input
+and its driver in the final netlist. The slack is sign-off's in the release run
+(``runs/20_release.rst``), worst over func, capture and mbist, which read the
+same at these pins. In shift the macro clocks are stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 18 14 14 16
+
+   * - macro
+     - clock (ps)
+     - lead (ps)
+     - inputs with hold buffers
+     - input setup, SS (ps)
+     - input hold, FF (ps)
+     - read setup, SS (ps)
+   * - ``u_ptlb.u_data0``
+     - 302.7
+     - 44.4
+     - 13 of 74 (19 buffers)
+     - +98.5
+     - +25.4
+     - +425.7
+   * - ``u_ptlb.u_data1``
+     - 301.2
+     - 45.9
+     - 10 of 74 (11 buffers)
+     - +87.4
+     - +26.1
+     - +335.2
+   * - ``u_ptlb.u_tag0``
+     - 288.6
+     - 58.5
+     - none
+     - +135.0
+     - +22.4
+     - +139.8
+   * - ``u_ptlb.u_tag1``
+     - 288.9
+     - 58.2
+     - 10 of 74 (14 buffers)
+     - +108.9
+     - +24.1
+     - +338.1
+
+Input setup and hold are the worst slack at the macro's input pins, and read
+setup the worst over the paths that start at its outputs. The eight walk-cache
+macros arrive at 285.1 to 301.8 ps in the same estimate, leads of 45.3 to 62.0
+ps.
 
 Pins per edge
 ~~~~~~~~~~~~~
