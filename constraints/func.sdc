@@ -72,6 +72,15 @@ if {[llength $lockup_inputs]} {
 port_budget fab_clk 1000 {ahb_*}
 port_budget fab_clk [expr {$fab_period / 2.0}] {fab_rst_n}
 
+# RESET PINS
+# core_rst_n and fab_rst_n fall and rise at any time, and in this mode each
+# reaches only the first stage of its own two-stage synchronizer. The pin is
+# asynchronous, so its path is bounded by one period of its clock and has no
+# hold check.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+set_max_delay -ignore_clock_latency -from [get_ports fab_rst_n] $fab_period
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+
 # TAP PORTS
 port_budget tck [expr {$tck_period / 2.0}] {tms tdi trst_n}
 # TDO changes on the falling edge of tck, so its budget counts from that edge.

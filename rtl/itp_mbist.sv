@@ -86,7 +86,6 @@ module itp_mbist
       mbist_close <= 1'b0;
       mbist_clear <= 1'b0;
       mbist_done <= 1'b0;
-      mbist_fail_all <= '0;
       mbist_bus <= '0;
       all_quiet <= 1'b0;
       quiet_count <= '0;
@@ -157,7 +156,6 @@ module itp_mbist
           mbist_bus.cmp <= 1'b0;
           drain_count <= drain_count + 3'd1;
           if (drain_count == 3'd5) begin
-            mbist_fail_all <= mbist_fail;
             mbist_bus.run <= 1'b0;
             mbist_clear <= 1'b1;
             state <= FINISH;
@@ -182,6 +180,16 @@ module itp_mbist
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // RESULT
+  // The TAP reads the fail bits across clock domains whenever its synchronized done is
+  // high, which lasts two tck edges past the fall of done. A reset therefore leaves
+  // them alone, and they change only where a run ends, while done is low.
+  always_ff @(posedge gclk) begin
+    if (!rst && state == DRAIN && drain_count == 3'd5) begin
+      mbist_fail_all <= mbist_fail;
     end
   end
 

@@ -87,6 +87,7 @@ module itp_ptlb
   localparam int TAG_SIZE = TAG_G + 1;
   localparam int RSP_W = VPN_W + ASID_W + PPN_W + ATTR_W + 3;
   localparam int RSP_SLOTS = 9;         // response register and eight queue entries
+  localparam int RSP_WAIT_LIMIT = 32;   // cycles a response waits before the request port yields
 
   typedef enum logic [2:0] {
     IDLE,
@@ -667,6 +668,8 @@ module itp_ptlb
   logic [RSP_W-1:0] walk_word;
   logic [RSP_W-1:0] rsp_word;
   logic [3:0]       rsp_count;
+  logic             rsp_queued;
+  logic             rsp_dequeue;
   logic             rsp_out_valid;
 
   assign wrsp_fire = wrsp_valid && wrsp_ready;
@@ -687,7 +690,9 @@ module itp_ptlb
     .out_valid  (rsp_out_valid),
     .out_word   (rsp_word),
     .out_ready  (itlb_rsp_ready),
-    .count      (rsp_count)
+    .count      (rsp_count),
+    .queued     (rsp_queued),
+    .dequeue    (rsp_dequeue)
   );
 
   assign itlb_rsp_va = rsp_word[RSP_W-1 -: VPN_W];
@@ -699,10 +704,11 @@ module itp_ptlb
   assign itlb_rsp_retry = rsp_word[0];
 
   // PORT CONTROL
-  logic [3:0] wrsp_wait_q;
-  logic       wrsp_starved;
+  logic [5:0] rsp_wait_q;
+  logic       rsp_starved;
   logic       lookup_block;
   logic       wrsp_waiting;
+  logic       rsp_waiting;
   logic [3:0] used_base;
   logic [3:0] dmd_base;
   logic       req_room;
@@ -722,21 +728,23 @@ module itp_ptlb
 
   // Every request in stages 1 to 3 holds a response slot until it misses, so that the
   // hit path never waits. A walk response takes a slot that a miss left free, and a
-  // queued word leaves in a cycle without a hit. Only a walk response that finds every
-  // slot taken for eight cycles holds the request port for one cycle; a queued word may
-  // wait as long as an unbroken run of hits lasts, because the workload's one request
-  // every cycle leaves the response pins no other cycle.
+  // queued word leaves in a cycle without a hit. At one request a cycle only a miss
+  // leaves such a cycle, so a response that has waited RSP_WAIT_LIMIT cycles, queued or
+  // outside the queue, with no queued word leaving meanwhile, holds the request port
+  // for one cycle. The hole reaches stage 3 four cycles later and lets the oldest
+  // queued word out.
   assign used_base = 4'(s1_valid) + 4'(s2_valid) + 4'(s3_hit_valid) + 4'(rsp_count) + 4'(wrsp_fire);
+  assign rsp_waiting = wrsp_waiting || rsp_queued;
 
   always_ff @(posedge clk) begin
-    if (rst || !wrsp_waiting || !req_ready_q) begin
-      wrsp_wait_q <= '0;
-    end else if (!wrsp_starved) begin
-      wrsp_wait_q <= wrsp_wait_q + 4'd1;
+    if (rst || !rsp_waiting || !req_ready_q || rsp_dequeue) begin
+      rsp_wait_q <= '0;
+    end else if (!rsp_starved) begin
+      rsp_wait_q <= rsp_wait_q + 6'd1;
     end
   end
 
-  assign wrsp_starved = wrsp_wait_q[3];
+  assign rsp_starved = rsp_wait_q == 6'(RSP_WAIT_LIMIT);
 
   // The two pin terms arrive late, so each outcome is compared ahead and they only select.
   always_comb begin
@@ -767,7 +775,7 @@ module itp_ptlb
                     + 4'(s2_valid && !s2_buffer_hit) + 4'(s1_valid);
   assign dmd_room = req_fire ? dmd_free > dmd_base + 4'd1 : dmd_free > dmd_base;
 
-  assign req_ready_next = !closed && !inv_fire && !lookup_block && !wrsp_starved && req_room && dmd_room;
+  assign req_ready_next = !closed && !inv_fire && !lookup_block && !rsp_starved && req_room && dmd_room;
   assign wrsp_ready_next = used_low || (used_last && !req_ready_next);
   assign inv_ready_next = !closed && !inv_fire && inv_state_next == IDLE;
   assign quiet_next = used_none

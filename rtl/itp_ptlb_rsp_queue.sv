@@ -12,7 +12,9 @@ module itp_ptlb_rsp_queue #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_word,
   input  logic             out_ready,
-  output logic [3:0]       count      // held words, output register included
+  output logic [3:0]       count,     // held words, output register included
+  output logic             queued,    // a word waits behind the output register
+  output logic             dequeue    // the oldest queued word moves to the register
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -32,8 +34,8 @@ module itp_ptlb_rsp_queue #(
   logic             next_any;
   logic [WIDTH-1:0] next_word;
 
-  // The register takes a hit first, so that a hit is never held behind a walk response,
-  // then the oldest queued word, then a walk response.
+  // A free register takes a hit first, then the oldest queued word, then a walk response.
+  // Queued words leave in order.
   assign held = write_ptr - read_ptr;
   assign out_free = !out_valid || out_ready;
   assign load_hit = out_free && hit_valid;
@@ -43,6 +45,8 @@ module itp_ptlb_rsp_queue #(
   assign push_walk = walk_valid && !load_walk;
   assign walk_ptr = write_ptr[PTR_W-1:0] + PTR_W'(push_hit);
   assign count = 4'(held) + 4'(out_valid);
+  assign queued = held != '0;
+  assign dequeue = load_entry;
 
   // POINTERS
   always_ff @(posedge clk) begin

@@ -1,5 +1,7 @@
-// Reset synchronizer with asynchronous assertion and two-stage release.
-module itp_reset_sync (
+// Reset synchronizer with a two-stage release and, for synchronous resets, a two-stage assertion.
+module itp_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -8,11 +10,20 @@ module itp_reset_sync (
 
   logic [1:0] release_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_stage <= 2'b00;
-    end else begin
-      release_stage <= {release_stage[0], 1'b1};
+  // Registers with a synchronous reset take the assertion through both stages too, so
+  // that a pin falling inside an edge's window reaches no D input or clock gate enable
+  // before it has settled.
+  if (ASYNC_ASSERT) begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        release_stage <= 2'b00;
+      end else begin
+        release_stage <= {release_stage[0], 1'b1};
+      end
+    end
+  end else begin : g_sync_assert
+    always_ff @(posedge clk) begin
+      release_stage <= {release_stage[0], rst_n};
     end
   end
 

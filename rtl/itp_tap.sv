@@ -42,7 +42,9 @@ module itp_tap (
   logic tap_rst;
   logic done_seen;
 
-  itp_reset_sync u_reset_sync (
+  itp_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_reset_sync (
     .clk       (tck),
     .rst_n     (trst_n),
     .test_mode (1'b0),

@@ -78,6 +78,15 @@ from = ["u_regs.cfg_req", "u_regs.snap_req", "u_regs.cfg_ack", "u_regs.cfg_fresh
 gated_by = ["u_clock_reset.core_rst", "u_clock_reset.fab_rst"]
 reason = "request and acknowledge levels of the four-phase handshakes, the MBIST start level from the TAP and the done level back"
 
+# The reset pins are asynchronous in the functional modes, where each reaches
+# only the first stage of its two-stage synchronizer. The test modes take them
+# from the pin as timed inputs.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func", "mbist"]
+reason = "core and fabric reset pins, asserted and released through two stages of their own clock"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_send"]
@@ -94,7 +103,7 @@ reason = "counter snapshot held in the core domain until acknowledged; the fabri
 scheme = "qualified"
 from = ["u_mbist.mbist_fail_all"]
 to = ["u_tap.dr_shift"]
-reason = "fail bits stay fixed while done is high; the TAP captures them only once its synchronized done is high"
+reason = "fail bits change only where a run ends, before done rises, and no reset clears them, so they are fixed whenever the TAP's synchronized done is high; the TAP captures them only then"
 
 # STRUCTURE
 [[allow]]
