@@ -110,11 +110,16 @@ delays.
 Resets
 ------
 
-Each domain has an active-low reset that is asserted asynchronously and
-released through a two-stage synchronizer clocked in that domain. Behind the
-synchronizers the scan flops reset synchronously, because the kit's scan
-flops have no reset pin. The core and fabric clocks must therefore run while
-their resets are held. Any one domain can be reset while the others run, and
+Each domain has an active-low reset pin that may change at any time. Behind
+the core and fabric synchronizers the scan flops reset synchronously, because
+the kit's scan flops have no reset pin, so both the assertion and the release
+of ``core_rst_n`` and ``fab_rst_n`` pass two synchronizer stages clocked in
+their domain. The core and fabric clocks must therefore run while their resets
+are held. The TAP's registers have asynchronous reset pins, so ``trst_n`` is
+asserted asynchronously and released through two stages on ``tck``. In the
+functional modes the constraints give ``core_rst_n`` and ``fab_rst_n`` no hold
+check and bound their paths to the first synchronizer stage by one period of
+its clock. Any one domain can be reset while the others run, and
 the interface, section Resets, gives what each reset does at every port.
 
 ============== ================================= ================== =====================
@@ -125,11 +130,13 @@ reset          synchronizer clock                in test mode       resets
 ``trst_n``     ``tck``                           synchronized       TAP, asynchronously
 ============== ================================= ================== =====================
 
-Every core-domain ready falls at the first ``core_clk`` edge after
-``core_rst_n`` falls, and the ports stay closed until the L2 flush handshake
-has ended. A fabric reset holds ``ahb_hreadyout`` low until the third
-``fab_clk`` edge after ``fab_rst_n`` rises, which departs from the AHB-Lite
-convention of a high HREADYOUT in reset.
+Every core-domain ready and valid falls at the third ``core_clk`` edge after
+``core_rst_n`` falls (the fourth when the pin falls inside the first edge's
+setup and hold window), and the ports stay closed until the L2 flush handshake
+has ended. A fabric reset holds ``ahb_hreadyout`` low from the third
+``fab_clk`` edge after ``fab_rst_n`` falls until the third edge after it
+rises, which departs from the AHB-Lite convention of a high HREADYOUT in
+reset.
 
 L2 flush handshake
 ~~~~~~~~~~~~~~~~~~
@@ -138,7 +145,7 @@ The L2 keeps running through a core reset, and the block reuses its walker IDs
 (``l2_req_id``) afterwards. The four-phase handshake keeps a line read before
 the reset from reaching a walk started after it:
 
-1. ``l2_flush_req`` rises at the first ``core_clk`` edge after ``core_rst_n``
+1. ``l2_flush_req`` rises at the third ``core_clk`` edge after ``core_rst_n``
    falls.
 2. The L2 drops every read the block sent before, answers none of them, and
    raises ``l2_flush_ack``. Merges it already accepted stand.

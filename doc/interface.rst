@@ -27,8 +27,7 @@ sampling at rising edges sees them.
 - Every ready and valid output comes from flops, so no ready depends on what the
   other side drives in the same cycle. Every input is registered next to its pin.
 - While the logic behind a port is in reset, its ready and valid outputs are low,
-  apart from two valids in the first cycle of a core reset (see Resets), and it
-  accepts no transfer.
+  and it accepts no transfer.
 - While MBIST is closing or running, the ready of every request port
   (``ftq``, ``redir``, ``itlb_req``, ``itlb_inv``, ``itlb_ctx``) is low.
 - ``ftq_ready`` and ``redir_ready`` are high whenever the core is out of reset and
@@ -492,8 +491,9 @@ ITLB requests and responses
 The block accepts one request a cycle. ``itlb_req_ready`` is low in reset, while
 MBIST is closing or running, after an invalidation (see Ready under Context and
 invalidation), and while the block cannot reserve a demand-queue slot or a
-response slot for another request. A walk response that has waited eight cycles
-for a response slot also holds ``itlb_req_ready`` low for one cycle.
+response slot for another request. A response that has waited 32 cycles, in the
+queue or for a slot, with no queued response leaving meanwhile, also holds
+``itlb_req_ready`` low for one cycle (see Latency).
 
 Every accepted request gets exactly one response. Responses come out of order (a
 hit passes a miss), so each echoes the request's VA and ASID, and the ITLB matches
@@ -548,9 +548,14 @@ them on {VA, ASID}.
 Latency. A request that transfers in cycle t and hits the prefetch TLB or the
 fill buffer has ``itlb_rsp_valid`` high in cycle t+4, and can transfer in that
 cycle, whenever ``itlb_rsp_ready`` is high in cycle t+3 or no response is offered
-then. A hit goes ahead of every waiting response, so it is never held back by a
-walk response. A waiting response goes out in the first cycle in which no new hit
-is ready. Walk responses have no bound, since they wait for the L2.
+then. A hit that finds the register free takes it ahead of every waiting
+response. One that finds it held joins the queue behind the responses already
+there, and the queue leaves in order. A waiting response goes out in the first
+cycle in which no new hit is ready. While ``itlb_rsp_ready`` is high, a waiting
+response is offered at most 37 cycles after it entered the queue or after the
+response ahead of it was offered, whichever is later, so a walk response with
+none ahead of it is offered within 48 cycles of the L2 data that ends its walk.
+The walk itself has no bound, since it waits for the L2.
 
 Which requests hit is not specified beyond this. A translation is installed when
 its walk completes (see What is installed) and stays until an invalidation or a
@@ -756,7 +761,7 @@ Every kind also:
 While any translation from a 1 GB leaf may be in the prefetch TLB or the fill
 buffer, invalidate-by-VA acts as invalidate-all. The flag is set when a walk
 installs a translation from a 1 GB leaf, and cleared by any invalidation that acts
-as invalidate-all.
+as invalidate-all and by an MBIST run.
 
 Order. A request that transfers in the same cycle as the invalidation or earlier
 may be answered with a translation from before it. A request that transfers in a
@@ -773,8 +778,9 @@ Ready. After an invalidation that transfers in cycle t, ``itlb_inv_ready`` and
 
 - An invalidation that acts as invalidate-all holds them no longer, so the next
   invalidation or request can transfer in cycle t+2.
-- One of kind VA holds ``itlb_req_ready`` low until cycle t+3 and
-  ``itlb_inv_ready`` until cycle t+4.
+- One of kind VA holds ``itlb_req_ready`` low through cycle t+3 and
+  ``itlb_inv_ready`` through cycle t+4, so the next request can transfer in cycle
+  t+4 and the next invalidation in cycle t+5.
 - One of kind ASID holds both low until the sweeps of the prefetch TLB (256 sets)
   and the PDE-level cache (128 sets) have ended, about 260 cycles.
 
@@ -815,7 +821,7 @@ Flush at a core reset
 The L2 keeps running through a core reset, so reads sent before the reset must be
 discarded before the block reuses their IDs. The handshake is four-phase:
 
-1. ``l2_flush_req`` rises at the first ``core_clk`` edge after ``core_rst_n``
+1. ``l2_flush_req`` rises at the third ``core_clk`` edge after ``core_rst_n``
    falls, together with the reset of the core logic.
 2. The L2 drops every read this block sent before, sends no response for any of
    them, and then raises ``l2_flush_ack``. Merges it already accepted stand.
@@ -850,15 +856,16 @@ A beat is one ``ftq`` transfer. It carries ``ftq_va0`` always and ``ftq_va1`` wh
   the queue is full. The queue counts as full when it holds 8 entries at the
   start of the cycle, even if its head leaves at that edge. When one slot is left,
   the candidate from ``ftq_va0`` takes it. Every candidate that enters the queue
-  also enters the filter.
+  also enters the filter. Both addresses of a beat are compared with the
+  recent-page filter and the lookahead queue as they stood before the beat.
 - With ``lookahead_en`` = 0 every candidate is dropped. Entries already queued are
   still walked.
 
 A redirect sets the current epoch to ``redir_epoch``, and the next address is
 always a candidate. A redirect to another epoch empties the lookahead queue in the
 cycle after its transfer, and lookahead walks of another epoch in flight become
-stale and install nothing from a line that arrives after the redirect has been
-taken (two cycles after its transfer). A walk that a demand has joined is not
+stale and install nothing from a line that arrives in the cycle before the
+redirect's transfer or later. A walk that a demand has joined is not
 affected. The recent-page filter is kept. A redirect and a beat at the same edge
 are taken in that order, so the beat is compared with the new epoch. Redirects do
 not touch demand or delta walks.
@@ -984,8 +991,8 @@ Where requests meet
      - A joined demand gets the fault or the A = 0 translation. A later demand
        walks again.
    * - demand and a delta walk of its region
-     - Whether the demand joins the delta walk or walks alone is free. It gets
-       one response.
+     - The demand walks alone, since a delta walk is never joined. It gets one
+       response.
    * - invalidation and requests in flight
      - See Order under Invalidation.
    * - invalidation and walks in flight
@@ -1010,8 +1017,9 @@ Where requests meet
    * - redirect and queued lookahead work
      - A redirect to another epoch empties the queue.
    * - redirect and lookahead walks in flight
-     - Walks of another epoch install nothing after the redirect is taken, unless
-       a demand has joined them.
+     - Walks of another epoch install nothing from a line that arrives in the
+       cycle before the redirect's transfer or later, unless a demand has joined
+       them.
    * - redirect and a beat at the same edge
      - The redirect first.
    * - two FTQ addresses on one page
@@ -1024,7 +1032,8 @@ Where requests meet
    * - merge and a read of the same line
      - Ordered by the L2 as it accepts them.
    * - hit and walk response for the response port
-     - The hit first.
+     - The hit first if the response register is free. Otherwise the hit
+       queues behind the responses already waiting.
 
 
 Resets
@@ -1041,26 +1050,29 @@ Resets
    * - ``core_rst_n``
      - Everything in the core domain returns to reset: prefetch TLB, fill buffer,
        walk caches, walks, queues, filters, epoch, context, record, counters,
-       MBIST controller. Accepted ITLB requests get no response, apart from
-       responses that transfer at the first two edges of the reset. The core
+       MBIST controller, which keeps only the fail bits of the last run.
+       Accepted ITLB requests get no response, apart from responses that
+       transfer at the edges up to the one at which the valids fall. The core
        keeps the reset values of the configuration until the registers send it
        again, a few cycles of both clocks after the core leaves reset.
      - The registers keep their values and send the configuration again. A
        snapshot in flight completes with the counters as they are after the
-       reset. The TAP is untouched. A start level still high starts a new
-       MBIST run once the core leaves reset.
-     - Every ready and ``l2_req_valid`` fall at the first ``core_clk`` edge
-       after ``core_rst_n`` falls, and ``itlb_rsp_valid`` and ``l2_mrg_valid``
-       at the second edge, so a response or merge on offer can still transfer
-       at either edge. The ports stay closed until the L2 flush handshake
-       ends.
+       reset. The TAP is untouched. With the start level still high, the ports
+       open as after any reset and close again in the fifth cycle for the new
+       run, and requests taken meanwhile are answered before the test.
+     - Every ready and valid output falls at the third ``core_clk`` edge after
+       ``core_rst_n`` falls, or the fourth when the pin falls inside the first
+       edge's setup and hold window, since the pin passes two synchronizer
+       stages first. A response or merge on offer can still transfer at that
+       edge. The ports stay closed until the L2 flush handshake ends.
    * - ``fab_rst_n``
      - The registers return to their reset values, and COUNT0 to COUNT7 read 0
        until the next snapshot.
      - The configuration is sent again, so the core takes the reset values. The
        counters keep counting. Translation traffic is not interrupted.
-     - ``ahb_hreadyout`` is low from the first ``fab_clk`` edge after
-       ``fab_rst_n`` falls to the third edge after it rises. A master that
+     - ``ahb_hreadyout`` is low from the third ``fab_clk`` edge after
+       ``fab_rst_n`` falls (the fourth when the pin falls inside the first
+       edge's window) to the third edge after it rises. A master that
        drives ``ahb_hready`` from it waits, and its address phase is taken at
        the next edge.
    * - ``trst_n``
@@ -1071,9 +1083,9 @@ Resets
        single core cycle only.
      - ``tdo`` is low.
 
-A transfer at the first ``core_clk`` edge after ``core_rst_n`` falls still happens
-at the pins but is lost with the rest, and so are every request and walk from
-before. ``ftq_ready`` and ``redir_ready`` rise in the first cycle after the core
+A transfer at any ``core_clk`` edge up to the one at which the readies fall still
+happens at the pins. A request, invalidation, context or FTQ transfer taken then
+is lost with the rest, and so are every request and walk from before. ``ftq_ready`` and ``redir_ready`` rise in the first cycle after the core
 logic leaves reset, and the ITLB readies and ``l2_rsp_ready`` in the second. A
 transfer offered when its ready is high is taken.
 
@@ -1100,7 +1112,8 @@ MBIST is started by setting the start bit in the TAP register MBIST_CTRL.
 3. Every valid bit, queue, filter and the previous-region record is cleared. The
    context, epoch, configuration and counters are kept.
 4. The ports open, and done rises and stays high until start falls. The fail
-   bits are stable while done is high.
+   bits are written one cycle before done rises and change at no other time, so
+   they are stable while done is high and no reset clears them.
 
 A request offered in the first cycle after the ports open is taken. A new run
 needs start to fall and rise again, or a core reset while it is high.
@@ -1246,5 +1259,8 @@ SAMPLE/PRELOAD and EXTEST are not provided.
    * - 8 + w
      - PDE-level cache way w pointer
 
-Done is a core level and is synchronized into the TAP, so a capture of
-MBIST_STATUS that shows done also carries valid fail bits.
+Done is a core level and is synchronized into the TAP, which sees it up to two
+``tck`` edges late. The fail bits change only at the end of a run, at least
+2,560 core cycles after done last fell, so a capture of MBIST_STATUS that shows
+done carries the fail bits of the last run as long as two ``tck`` periods are
+shorter than that.

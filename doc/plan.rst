@@ -119,14 +119,18 @@ t+4. A hit thus answers in four cycles, and the pipeline takes one request a
 cycle.
 
 Responses leave through a response register backed by an eight-entry queue. A hit
-always takes the register first, ahead of queued responses and of a walk response,
-so a hit is never held behind a walk response and answers in four cycles whenever
-``itlb_rsp_ready`` is high. A queued response leaves in the first cycle in which
-no hit is ready for the register. The register and the queue give nine slots,
-handed out by credit. Every request in stages 1 to 3 holds a slot until it misses,
-and a walk response takes only a slot that a miss left free. A walk response that
-has waited eight cycles holds the request port for one cycle, which frees a slot
-for it.
+that finds the register free takes it ahead of every waiting response. One that
+finds it held joins the queue behind the responses already there, and the queue
+leaves in order. A queued response leaves in the first cycle in which no hit is
+ready for the register. The register and the queue give nine slots, handed out by
+credit. Every request in stages 1 to 3 holds a slot until it misses, and a walk
+response takes only a slot that a miss left free. At one request a cycle only a
+miss leaves the register free of hits, so a response that has waited 32 cycles,
+queued or for a slot, with no queued response leaving meanwhile, holds the request
+port for one cycle. The hole reaches stage 3 four cycles later and lets the oldest
+queued response out, so while ``itlb_rsp_ready`` is high each waiting response is
+offered within 37 cycles of entering the queue or of the offer of the one ahead of
+it.
 
 The prefetch TLB has 512 entries in two skewed ways. Way 0 is indexed by VA[19:12]
 and holds 4 KB pages. Way 1 is indexed by VA[28:21] and holds 2 MB and 4 KB pages.
@@ -224,7 +228,9 @@ then reads one PTE line per remaining level from the L2, with at most one read
 outstanding under its own ID. Demands go ahead of lookahead and delta walks at
 dispatch, at the walk-cache port and at the L2 read port, and lookahead and delta
 requests take turns behind them. Within one class the walk-cache and L2 read ports
-pick walkers round-robin, starting after the walker granted last. Lookahead and delta walks together hold at most
+pick walkers round-robin, starting after the walker granted last. At the L2 read
+port a demand's read can follow the read on offer and two reads already picked.
+Lookahead and delta walks together hold at most
 ``cfg_la_limit`` walkers (reset 4, ``NUM_WALKERS`` - 2), so a demand never waits
 behind a pool full of prefetches. With ``cfg_la_limit`` at 0 the requests wait in
 the pool and none starts.
@@ -431,15 +437,18 @@ stagger group G3. That is the undelayed core clock in capture, so the fabric
 logic must also close at 1.111 ns there, and the G3 tap in shift. ``scan_en``
 changes only while the clock is stopped low.
 
-Each domain has an active-low reset (``core_rst_n``, ``fab_rst_n``, ``trst_n``),
-asserted asynchronously and released through a two-stage synchronizer in its own
-domain. ``test_mode`` bypasses the core and fabric synchronizers. Behind them
-every scanned flop resets synchronously, because the kit's scan flops have no
-reset pin, so the synchronized reset also enables every clock gate of its domain.
-The TAP is not scanned and resets asynchronously. While a domain is in reset its
-ports accept no transfer. In the core domain the reset itself forces the ready
-outputs low, so they fall at the first ``core_clk`` edge after ``core_rst_n``
-falls. After a core reset, ``itp_clock_reset`` holds the core logic in reset until
+Each domain has an active-low reset (``core_rst_n``, ``fab_rst_n``, ``trst_n``)
+that may change at any time. Behind the core and fabric synchronizers every
+scanned flop resets synchronously, because the kit's scan flops have no reset
+pin, and the synchronized reset also enables every clock gate of its domain. Both
+the assertion and the release of these two pins therefore pass two synchronizer
+stages in their own domain, so that a pin falling inside an edge's window reaches
+no D input, clock gate enable or output. ``test_mode`` bypasses the core and
+fabric synchronizers. The TAP is not scanned and its registers have asynchronous
+reset pins, so ``trst_n`` is asserted asynchronously and released through two
+stages. While a domain is in reset its ports accept no transfer. In the core
+domain the reset itself forces the ready and valid outputs low, so they fall at
+the third ``core_clk`` edge after ``core_rst_n`` falls. After a core reset, ``itp_clock_reset`` holds the core logic in reset until
 the L2 flush handshake has ended, so no response to a read from before the reset
 can arrive afterwards. What a reset of each domain alone does is tabulated in
 ``interface.rst``.
@@ -1219,7 +1228,7 @@ Configuration, events and MBIST
        walk cache, in the order of the MBIST_STATUS table in ``interface.rst``
    * - ``mbist_start``, ``mbist_done``, ``mbist_fail_all[11:0]``
      - TAP level (``tck``), core level held until start falls, and core flops
-       stable while done is high
+       written one cycle before done rises and kept through every reset
 
 The SRAM wrappers have ``clk``, ``scan_en``, ``ce``, ``we``, ``addr``,
 ``wdata[63:0]``, ``rdata[63:0]``, ``mbist_bus`` and ``mbist_fail``. Read data
