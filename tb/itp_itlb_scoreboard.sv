@@ -44,6 +44,7 @@ module itp_itlb_scoreboard
   int unsigned  hit_latency_max = 0;
   int unsigned  hits_timed = 0;
   int unsigned  last_latency [bit [56:0]];
+  longint       last_offered [bit [56:0]];   // cycle in which the last answer was first offered
   xlate_t       last_result [bit [56:0]];
   int unsigned  responses_of [bit [56:0]];
   int unsigned  seen_version = 0;
@@ -121,6 +122,7 @@ module itp_itlb_scoreboard
     if (got.fault)
       faults++;
     last_latency[request_key] = latency;
+    last_offered[request_key] = rsp_since;
     last_result[request_key] = got;
     if (responses_of.exists(request_key))
       responses_of[request_key]++;

@@ -1138,6 +1138,56 @@ module zincite_itp_tb;
       fill_buffer_positions();
       way_choice();
       pde_fill_tree();
+      response_wait();
+    endtask
+
+    // RESPONSE WAIT BOUND
+    // A miss, then a hit on one warm page in every cycle that the port takes it. The walk answer
+    // has no response ahead of it and must be offered within RESPONSE_WAIT cycles of the L2 line
+    // that ends its walk, however long the hits go on.
+    localparam int RESPONSE_WAIT = 48;
+    localparam int RESPONSE_WAIT_HITS = 3000;
+
+    static task automatic response_wait();
+      bit [44:0]   warm = vpn_at(30, 0, 0, 0, 0);
+      bit [44:0]   miss = vpn_at(30, 0, 0, 0, 64);
+      bit [45:0]   line;
+      int unsigned taken;
+      longint      waited;
+
+      fast_l2(10);
+      map4k(ASID_A, warm);
+      map4k(ASID_A, miss);
+      line = leaf_of(ASID_A, miss);
+      expect_walk(ASID_A, warm, -1, "response wait: warm page");
+      wait_cycles(40);
+      expect_hit(ASID_A, warm, "response wait: warm page");
+      wait_cycles(10);
+
+      // miss first, then the hit stream
+      taken = u_scoreboard.accepted;
+      offer(ASID_A, miss);
+      for (int i = 0; i <= RESPONSE_WAIT_HITS; i++) begin
+        while (offers.size() < 2)
+          offer(ASID_A, warm);
+        @(posedge core_clk);
+      end
+      drain("response wait");
+      $display("response wait: %0d requests accepted in the %0d cycles from the miss", u_scoreboard.accepted - taken,
+               RESPONSE_WAIT_HITS + 1);
+
+      if (u_l2.reads_of_line(line) != 1 || u_l2.answer_age(line) < 0
+          || !u_scoreboard.last_offered.exists({ASID_A, miss})) begin
+        bench_fail($sformatf("response wait: the miss read its leaf line %0d times and was %0sanswered",
+                             u_l2.reads_of_line(line), u_scoreboard.last_offered.exists({ASID_A, miss}) ? "" : "not "));
+      end else begin
+        waited = u_scoreboard.last_offered[{ASID_A, miss}] - u_l2.answered_at[longint'(line)];
+        $display("response wait: the walk answer was offered %0d cycles after its leaf line arrived", waited);
+        if (waited > RESPONSE_WAIT)
+          bench_fail($sformatf("response wait: the walk answer was offered %0d cycles after its leaf line arrived, the bound is %0d",
+                               waited, RESPONSE_WAIT));
+      end
+      fast_l2(20);
     endtask
 
     // R1: two ASIDs map one VA to different PPNs, with a context switch while a walk of the
