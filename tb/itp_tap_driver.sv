@@ -16,10 +16,12 @@ module itp_tap_driver
   localparam int IDLE_CLOCK = 3;
   localparam int SHIFT_DR_PAUSED = 4;
   localparam int SHIFT_IR_PAUSED = 5;
+  localparam int SHIFT_DR_REPEAT = 6;
 
   typedef struct {
     int        kind;
     int        length;
+    int        count;
     bit [63:0] data;
   } job_t;
 
@@ -27,6 +29,13 @@ module itp_tap_driver
   int unsigned issued = 0;
   int unsigned completed = 0;
   bit [63:0]   out_of [int unsigned];
+
+  // REPEATED DR SCANS
+  // dr_selected marks the edge that first enters Select-DR-Scan, and each
+  // capture keeps the time of the edge that loads it.
+  event        dr_selected;
+  bit [63:0]   repeat_out[$];
+  realtime     repeat_time[$];
 
   initial begin
     tms = 1'b1;
@@ -67,6 +76,26 @@ module itp_tap_driver
           step(1'b0, 1'b0, 1'b0, value);
         end
         IDLE_CLOCK: step(1'b0, 1'b0, 1'b0, value);
+        // Capture, Shift, Exit1, Update and straight back through Select-DR-Scan, without
+        // Run-Test/Idle between the scans.
+        SHIFT_DR_REPEAT: begin
+          repeat_out.delete();
+          repeat_time.delete();
+          step(1'b1, 1'b0, 1'b0, value);
+          -> dr_selected;
+          for (int n = 0; n < job.count; n++) begin
+            step(1'b0, 1'b0, 1'b0, value);
+            step(1'b0, 1'b0, 1'b0, value);
+            repeat_time.push_back($realtime);
+            for (int i = 0; i < job.length; i++) begin
+              step(i == job.length - 1, job.data[i], 1'b1, value);
+              data_out[i] = value;
+            end
+            repeat_out.push_back(data_out);
+            step(1'b1, 1'b0, 1'b0, value);
+            step(n < job.count - 1, 1'b0, 1'b0, value);
+          end
+        end
         // From Run-Test/Idle through Shift to Run-Test/Idle, LSB first.
         default: begin
           step(1'b1, 1'b0, 1'b0, value);
@@ -95,11 +124,13 @@ module itp_tap_driver
     end
   end
 
-  task automatic run(input int kind, input int length, input bit [63:0] data_in, output bit [63:0] data_out);
+  task automatic run(input int kind, input int length, input bit [63:0] data_in, output bit [63:0] data_out,
+                     input int count = 1);
     job_t        job;
     int unsigned ticket;
     job.kind = kind;
     job.length = length;
+    job.count = count;
     job.data = data_in;
     jobs.push_back(job);
     issued++;
@@ -138,6 +169,15 @@ module itp_tap_driver
 
   task automatic shift_dr_paused(input int length, input bit [63:0] data_in, output bit [63:0] data_out);
     run(SHIFT_DR_PAUSED, length, data_in, data_out);
+  endtask
+
+  // Scans of one DR from Run-Test/Idle, back to back, each capture with the time of its edge.
+  task automatic shift_dr_repeat(input int length, input int count, output bit [63:0] data_out[$],
+                                 output realtime captured_at[$]);
+    bit [63:0] unused;
+    run(SHIFT_DR_REPEAT, length, '0, unused, count);
+    data_out = repeat_out;
+    captured_at = repeat_time;
   endtask
 
 endmodule

@@ -453,11 +453,21 @@ module zincite_itp_tb;
   end
 
   // The model takes the reset context of the block when the reset pin falls.
-  always @(negedge core_rst_n)
+  realtime core_reset_fell = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_fell = $realtime;
     if (monitors_on) begin
       model.set_context(12'h000, 40'h0);
       model.forget_record();
     end
+  end
+
+  // MACRO FAULT
+  // While set, the prefetch TLB's way-1 translation macro (MBIST macro 3) reads all ones
+  // (itp_macro_fault below).
+  localparam int FAULT_MACRO = 3;
+  bit            macro_fault_on = 1'b0;
 
   // EXPECTED MERGES
   typedef struct {
@@ -2376,6 +2386,100 @@ module zincite_itp_tb;
       // back and two more misses accepted
       mbist_run(vpn_at(19, 0, 0, 3, 0), 1'b0, page);
       mbist_run(vpn_at(19, 0, 0, 4, 0), 1'b1, page);
+      mbist_status_core_reset();
+    endtask
+
+    // MBIST STATUS ACROSS A CORE RESET
+    // A run ends with a fail bit and start held high, so done is high. The core reset then falls
+    // alone right after the TAP enters Select-DR-Scan with MBIST_STATUS in the IR, and the capture
+    // two TCK edges later sees done still high through the TAP's synchronizer. Every capture that
+    // shows done, in the reset and after it, must carry the fail bits of the run. With start still
+    // high the block runs MBIST again after the reset, which finds the same fault.
+    localparam int  STATUS_CAPTURES = 12;     // one every 17 TCK
+    localparam int  STATUS_RESET_CYCLES = 1200;
+    localparam real STATUS_FIRST_NS = 80.0;   // two TCK periods
+
+    static task automatic mbist_status_core_reset();
+      bit          done;
+      bit [11:0]   fail;
+      bit [11:0]   run_fail;
+      bit [63:0]   captured[$];
+      realtime     captured_at[$];
+      int          polls = 0;
+      int unsigned shown = 0;
+      int unsigned wrong = 0;
+      string       first_wrong = "";
+      bit [44:0]   page = vpn_at(19, 0, 0, 5, 0);
+
+      // a run that ends with a fail bit
+      map4k(ASID_A, page);
+      macro_fault_on = 1'b1;
+      mbist_window = 1'b1;
+      mbist_start_level(1'b1);
+      done = 1'b0;
+      while (!done && polls < 30) begin
+        mbist_status(done, fail);
+        polls++;
+      end
+      run_fail = fail;
+      if (!done)
+        bench_fail("MBIST with a faulty macro never reported done");
+      else if (run_fail != 12'(1 << FAULT_MACRO))
+        bench_fail($sformatf("MBIST with a fault in macro %0d reported fail bits %b", FAULT_MACRO, run_fail));
+
+      // core reset as the TAP enters Select-DR-Scan, then back-to-back captures
+      fork
+        begin
+          @(u_tap.dr_selected);
+          pulse_core_reset(STATUS_RESET_CYCLES);
+        end
+      join_none
+      u_tap.shift_dr_repeat(13, STATUS_CAPTURES, captured, captured_at);
+      while (core_in_reset)
+        @(posedge core_clk);
+
+      if (captured_at.size() == 0 || captured_at[0] < core_reset_fell || captured_at[0] - core_reset_fell > STATUS_FIRST_NS) begin
+        bench_fail("MBIST status across a core reset: the first capture did not fall within two TCK edges of the reset");
+      end else begin
+        foreach (captured[i]) begin
+          if (captured[i][0]) begin
+            shown++;
+            if (captured[i][12:1] != run_fail) begin
+              if (wrong == 0)
+                first_wrong = $sformatf("capture %0d at %0.1f ns, %0.1f ns after the core reset fell, shows done with fail bits %b",
+                                        i, captured_at[i], captured_at[i] - core_reset_fell, captured[i][12:1]);
+              wrong++;
+            end
+          end
+        end
+        $display("MBIST status across a core reset: %0d captures, %0d show done, first %0.1f ns after the reset fell",
+                 captured.size(), shown, captured_at[0] - core_reset_fell);
+        if (wrong > 0)
+          bench_fail($sformatf("MBIST status across a core reset: %0d of %0d captures that show done carry other fail bits than the run's %b; %s",
+                               wrong, shown, run_fail, first_wrong));
+      end
+
+      // the second run ends, then start falls
+      polls = 0;
+      done = 1'b0;
+      while (!done && polls < 30) begin
+        mbist_status(done, fail);
+        polls++;
+      end
+      if (!done)
+        bench_fail("MBIST started by the level held across a core reset never reported done");
+      else if (fail != run_fail)
+        bench_fail($sformatf("MBIST after the core reset reported fail bits %b, the fault gives %b", fail, run_fail));
+      macro_fault_on = 1'b0;
+      mbist_start_level(1'b0);
+      wait_cycles(40);
+      mbist_status(done, fail);
+      if (done)
+        bench_fail("MBIST done stays high after start fell");
+      mbist_window = 1'b0;
+      send_context(ASID_A, root_a);
+      expect_walk(ASID_A, page, -1, "walk after MBIST across a core reset");
+      expect_hit(ASID_A, page, "hit after MBIST across a core reset");
     endtask
 
     static task automatic mbist_run(bit [44:0] warm, bit loaded, bit [44:0] page[20]);
@@ -3488,3 +3592,33 @@ module zincite_itp_tb;
   end
 
 endmodule
+
+// Read port stuck at 1 for the MBIST runs: bound into every 256x64 macro model, it acts in the one
+// whose instance path names the prefetch TLB's way-1 translation macro. The path is searched as
+// text, so that the flattened names of a netlist match as well. The whole word is forced, since a
+// second writer of the model's array or a forced part of its output is refused by some simulators.
+module itp_macro_fault;
+
+  localparam string MACRO_PATH = "u_data1.u_macro";
+
+  bit    selected = 1'b0;
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    for (int i = 0; i + MACRO_PATH.len() <= path.len(); i++)
+      if (path.substr(i, i + MACRO_PATH.len() - 1) == MACRO_PATH)
+        selected = 1'b1;
+  end
+
+  always @(zincite_itp_tb.macro_fault_on)
+    if (selected) begin
+      if (zincite_itp_tb.macro_fault_on)
+        force fakeram_256x64.rd_out = '1;
+      else
+        release fakeram_256x64.rd_out;
+    end
+
+endmodule
+
+bind fakeram_256x64 itp_macro_fault u_fault ();
