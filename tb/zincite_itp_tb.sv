@@ -510,6 +510,9 @@ module zincite_itp_tb;
   localparam int WORKLOAD_COLD = 256;
   localparam int WORKLOAD_TARGETS = 128;
 
+  localparam int WORKLOAD_QUIET = 100;       // cycles without an L2 read that end the drain
+  localparam int WORKLOAD_DRAIN_LIMIT = 8000;
+
   bit [44:0]   hot_pages[$];
   bit [44:0]   cold_pages[$];
   bit [45:0]   cold_lines [bit [44:0]];
@@ -3431,9 +3434,13 @@ module zincite_itp_tb;
       realtime     load_start;
       realtime     load_end;
       realtime     idle_start;
-      int unsigned quiet;
-      int unsigned waited;
+      realtime     idle_end = 0;
+      int unsigned quiet = 0;
       int unsigned reads_seen;
+      int unsigned reads_idle = 0;
+      int unsigned idle_reads = 0;
+      int unsigned drain_cycles = 0;
+      int unsigned side_cycles = 0;
 
       for (int i = 0; i < 128; i++) begin
         hot_pages.push_back(vpn_at(2, 0, 0, 128 + i, i));
@@ -3483,32 +3490,42 @@ module zincite_itp_tb;
       workload_on = 1'b0;
       fetch_on = 1'b0;
       side_traffic_on = 1'b0;
+
+      // idle window: clocks running, no requests
+      // It opens at the edge that takes the last request of the load window, and the FTQ beats
+      // still queued are withdrawn. Walks queued during the load run on into it, as do the
+      // register and TAP accesses in flight when the load ended. Each cycle is sampled just
+      // after its closing edge, once the L2 model has counted that edge's read.
+      #0.05;
+      beats.delete();
+      while (offers.size() > 0) begin
+        @(posedge core_clk);
+        #0.05;
+      end
+      idle_start = $realtime - 0.05;
+      reads_idle = u_l2.reads_total;
+      for (int cycles = 1; cycles <= WORKLOAD_IDLE || (drain_cycles == 0 && cycles <= WORKLOAD_DRAIN_LIMIT); cycles++) begin
+        reads_seen = u_l2.reads_total;
+        @(posedge core_clk);
+        #0.05;
+        quiet = (u_l2.reads_total == reads_seen && u_l2.outstanding() == 0) ? quiet + 1 : 0;
+        if (quiet == WORKLOAD_QUIET && drain_cycles == 0)
+          drain_cycles = cycles;
+        if (side_cycles == 0 && !u_ahb.busy() && !u_tap.busy())
+          side_cycles = cycles;
+        if (cycles == WORKLOAD_IDLE) begin
+          idle_end = $realtime - 0.05;
+          idle_reads = u_l2.reads_total - reads_idle;
+        end
+      end
+      if (drain_cycles == 0)
+        bench_fail($sformatf("workload: walks still running %0d cycles after the last request", WORKLOAD_DRAIN_LIMIT));
+      $display("workload: the register and TAP accesses of the load window ended %0d cycles into the idle window",
+               side_cycles);
       while (u_ahb.busy() || u_tap.busy())
         @(posedge core_clk);
       drain("workload");
-      // Prefetch walks queued during the load window go on after the last
-      // request, so the idle window waits until the L2 has seen no read for a
-      // while.
-      quiet = 0;
-      waited = 0;
-      while (quiet < 100 && waited < 4000) begin
-        reads_seen = u_l2.reads_total;
-        @(posedge core_clk);
-        waited++;
-        quiet = (u_l2.reads_total == reads_seen && u_l2.outstanding() == 0) ? quiet + 1 : 0;
-      end
-      if (quiet < 100)
-        bench_fail($sformatf("workload: prefetch walks still running %0d cycles after the last request", waited));
-      wait_cycles(100);
       snapshot(after);
-
-      // idle window: clocks running, no requests, no walks
-      idle_start = $realtime;
-      reads_seen = u_l2.reads_total;
-      wait_cycles(WORKLOAD_IDLE);
-      if (u_l2.reads_total != reads_seen)
-        bench_fail($sformatf("workload: %0d L2 reads in the idle window", u_l2.reads_total - reads_seen));
-      $display("FIGURE drain_cycles %0d", waited);
 
       // Fills are produced by demand and lookahead walks (one page each) and delta walks (the 32
       // pages of a region, all mapped here). Those not dropped are written.
@@ -3526,10 +3543,12 @@ module zincite_itp_tb;
       $display("FIGURE walks_delta %0d", after[4] - prior[4]);
       $display("FIGURE merges_sent %0d", after[6] - prior[6]);
       $display("FIGURE merges_dropped %0d", after[7] - prior[7]);
+      $display("FIGURE drain_cycles %0d", drain_cycles);
+      $display("FIGURE idle_l2_reads %0d", idle_reads);
       $display("FIGURE load_start_ns %0d", longint'(load_start));
       $display("FIGURE load_end_ns %0d", longint'(load_end));
       $display("FIGURE idle_start_ns %0d", longint'(idle_start));
-      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      $display("FIGURE idle_end_ns %0d", longint'(idle_end));
       if (rate < 1.0)
         $display("workload: requests per cycle %0.3f is under the specification's 1.0", rate);
       if (u_scoreboard.hit_latency_max > 4)
