@@ -520,6 +520,19 @@ module zincite_itp_tb;
   bit          side_traffic_on = 1'b0;
   bit          buffer_stream_on = 1'b0;
 
+  // UNPACED MISSES
+  // Two more windows offer a request in every cycle with the misses drawn at random, whatever the
+  // block's state: a warm page among the first UNPACED_WARM hot pages, or once in UNPACED_ODDS a
+  // cold page whose PDE-level entry the walk cache holds, so that each walk reads one line.
+  localparam int UNPACED_WARM = 48;
+  localparam int UNPACED_ODDS = 16;
+  localparam int UNPACED_ENTRIES = 8;       // PDE-level entries of each window
+  localparam int UNPACED_PAGES = 32;        // cold pages of each entry, one leaf line each
+
+  bit          unpaced_on = 1'b0;
+  bit [44:0]   unpaced_cold[$];
+  int unsigned unpaced_next = 0;
+
   // A walk response leaves the response pins only in a cycle without a hit, which at one request
   // a cycle is the cycle of a later miss. So a cold page is offered only to keep WORKLOAD_MISSES
   // walks in flight, or when an answered walk waits for such a cycle and no miss offered in the
@@ -530,6 +543,16 @@ module zincite_itp_tb;
     int     cold_out = 0;
     int     waiting = 0;
     int     freeing = 0;
+    item.asid = ASID_A;
+    if (unpaced_on) begin
+      if ($urandom_range(UNPACED_ODDS - 1, 0) == 0 && unpaced_next < unpaced_cold.size()) begin
+        item.vpn = unpaced_cold[unpaced_next];
+        unpaced_next++;
+      end else begin
+        item.vpn = hot_pages[$urandom_range(UNPACED_WARM - 1, 0)];
+      end
+      return item;
+    end
     foreach (u_scoreboard.outstanding[i])
       if (!u_scoreboard.outstanding[i].hot) begin
         cold_out++;
@@ -543,7 +566,6 @@ module zincite_itp_tb;
         cold_out++;
         freeing++;
       end
-    item.asid = ASID_A;
     if ((cold_out < WORKLOAD_MISSES || waiting > freeing) && cold_next < cold_pages.size()) begin
       item.vpn = cold_pages[cold_next];
       cold_next++;
@@ -3422,6 +3444,89 @@ module zincite_itp_tb;
       return total;
     endfunction
 
+    // Cold pages of unpaced window w: UNPACED_PAGES pages in each of PDE-level entries 80 + 8w to
+    // 87 + 8w, trained as the paced cold pages are, and one warm page in each entry whose walk fills
+    // that entry. The sets hold a hot page's entry and these two windows' only.
+    static task automatic unpaced_tables(int window, output bit [44:0] warm[UNPACED_ENTRIES]);
+      bit [39:0] source;
+      int        c = 0;
+      unpaced_cold.delete();
+      unpaced_next = 0;
+      for (int page = 0; page < UNPACED_PAGES; page++)
+        for (int entry = 0; entry < UNPACED_ENTRIES; entry++) begin
+          bit [44:0] vpn = vpn_at(3, 0, 4, 80 + UNPACED_ENTRIES * window + entry, 128 + 8 * (page % 16) + 256 * (page / 16));
+          source = vpn >> 5;
+          map4k(ASID_A, vpn);
+          memory.set_payload(root_a, vpn,
+                             slot(1, 2'd3, 16'(workload_target(2 * c % WORKLOAD_TARGETS) - source))
+                             | slot(2, 2'd2, 16'(workload_target((2 * c + 1) % WORKLOAD_TARGETS) - source)));
+          unpaced_cold.push_back(vpn);
+          c++;
+        end
+      for (int entry = 0; entry < UNPACED_ENTRIES; entry++) begin
+        warm[entry] = vpn_at(3, 0, 4, 80 + UNPACED_ENTRIES * window + entry, 132);
+        map4k(ASID_A, warm[entry]);
+      end
+    endtask
+
+    // until the L2 has seen no read for WORKLOAD_QUIET cycles
+    static task automatic l2_quiet(string what);
+      int unsigned quiet = 0;
+      int unsigned waited = 0;
+      int unsigned reads_seen;
+      while (quiet < WORKLOAD_QUIET && waited < WORKLOAD_DRAIN_LIMIT) begin
+        reads_seen = u_l2.reads_total;
+        @(posedge core_clk);
+        waited++;
+        quiet = (u_l2.reads_total == reads_seen && u_l2.outstanding() == 0) ? quiet + 1 : 0;
+      end
+      if (quiet < WORKLOAD_QUIET)
+        bench_fail($sformatf("%s: walks still running %0d cycles on", what, waited));
+    endtask
+
+    // The FTQ stream runs in both windows, so that they differ in the three enables only.
+    static task automatic unpaced_window(int window, bit prefetch, output real rate);
+      bit [44:0]   warm[UNPACED_ENTRIES];
+      int unsigned taken;
+      int unsigned reads_prior;
+      string       what = $sformatf("workload unpaced, prefetch %0s", prefetch ? "on" : "off");
+
+      // PDE-level entries, filled with the prefetchers off
+      set_ctrl(1'b0, 1'b0, 1'b0);
+      unpaced_tables(window, warm);
+      foreach (warm[entry])
+        expect_walk(ASID_A, warm[entry], -1, $sformatf("%s: PDE-level entry %0d", what, entry));
+      set_ctrl(prefetch, prefetch, prefetch);
+      l2_quiet(what);
+
+      // window
+      fetch_on = 1'b1;
+      fork
+        workload_fetch();
+      join_none
+      @(posedge core_clk);
+      u_scoreboard.hit_latency_max = 0;
+      taken = u_scoreboard.accepted;
+      reads_prior = u_l2.reads_total;
+      unpaced_on = 1'b1;
+      workload_on = 1'b1;
+      wait_cycles(WORKLOAD_WINDOW);
+      rate = real'(u_scoreboard.accepted - taken) / real'(WORKLOAD_WINDOW);
+      workload_on = 1'b0;
+      unpaced_on = 1'b0;
+      fetch_on = 1'b0;
+      $display("%s: %0d requests in %0d cycles, %0d cold, %0d L2 reads, hits answered in at most %0d cycles", what,
+               u_scoreboard.accepted - taken, WORKLOAD_WINDOW, unpaced_next, u_l2.reads_total - reads_prior,
+               u_scoreboard.hit_latency_max);
+      if (unpaced_next >= unpaced_cold.size())
+        bench_fail($sformatf("%s: all %0d cold pages were used", what, unpaced_cold.size()));
+      if (u_scoreboard.hit_latency_max > 4)
+        bench_fail($sformatf("%s: a hit was answered after %0d cycles, the specification allows 4", what,
+                             u_scoreboard.hit_latency_max));
+      drain(what);
+      l2_quiet(what);
+    endtask
+
     static task automatic test_workload();
       bit [31:0]   prior[8];
       bit [31:0]   after[8];
@@ -3430,7 +3535,9 @@ module zincite_itp_tb;
       int unsigned reads_prior;
       int unsigned pde_prior;
       longint      reads_held = 0;
+      real         rate_paced;
       real         rate;
+      real         rate_plain;
       realtime     load_start;
       realtime     load_end;
       realtime     idle_start;
@@ -3485,7 +3592,7 @@ module zincite_itp_tb;
         @(posedge core_clk);
         reads_held += u_l2.outstanding();
       end
-      rate = real'(u_scoreboard.accepted - taken) / real'(WORKLOAD_WINDOW);
+      rate_paced = real'(u_scoreboard.accepted - taken) / real'(WORKLOAD_WINDOW);
       load_end = $realtime;
       workload_on = 1'b0;
       fetch_on = 1'b0;
@@ -3530,7 +3637,7 @@ module zincite_itp_tb;
       // Fills are produced by demand and lookahead walks (one page each) and delta walks (the 32
       // pages of a region, all mapped here). Those not dropped are written.
       produced = (after[2] - prior[2]) + (after[3] - prior[3]) + 32 * (after[4] - prior[4]);
-      $display("FIGURE requests_per_cycle %0.3f", rate);
+      $display("FIGURE requests_per_cycle_paced %0.3f", rate_paced);
       $display("FIGURE hit_latency_max %0d", u_scoreboard.hit_latency_max);
       $display("FIGURE walks_outstanding_max %0d", u_l2.reads_outstanding_max);
       $display("FIGURE reads_outstanding_mean %0.2f", real'(reads_held) / real'(WORKLOAD_WINDOW));
@@ -3549,13 +3656,19 @@ module zincite_itp_tb;
       $display("FIGURE load_end_ns %0d", longint'(load_end));
       $display("FIGURE idle_start_ns %0d", longint'(idle_start));
       $display("FIGURE idle_end_ns %0d", longint'(idle_end));
-      if (rate < 1.0)
-        $display("workload: requests per cycle %0.3f is under the specification's 1.0", rate);
       if (u_scoreboard.hit_latency_max > 4)
         bench_fail($sformatf("workload: a hit was answered after %0d cycles, the specification allows 4",
                              u_scoreboard.hit_latency_max));
       if (u_scoreboard.hits_timed == 0)
         bench_fail("workload: no hit was timed");
+
+      // unpaced windows, with the prefetchers as configured above and then without them
+      unpaced_window(0, 1'b1, rate);
+      unpaced_window(1, 1'b0, rate_plain);
+      $display("FIGURE requests_per_cycle %0.3f", rate);
+      $display("FIGURE requests_per_cycle_plain %0.3f", rate_plain);
+      if (rate < 1.0)
+        $display("workload: requests per cycle %0.3f is under the specification's 1.0", rate);
     endtask
   endclass
 
