@@ -453,11 +453,21 @@ module zincite_itp_tb;
   end
 
   // The model takes the reset context of the block when the reset pin falls.
-  always @(negedge core_rst_n)
+  realtime core_reset_fell = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_fell = $realtime;
     if (monitors_on) begin
       model.set_context(12'h000, 40'h0);
       model.forget_record();
     end
+  end
+
+  // MACRO FAULT
+  // While set, the prefetch TLB's way-1 translation macro (MBIST macro 3) reads all ones
+  // (itp_macro_fault below).
+  localparam int FAULT_MACRO = 3;
+  bit            macro_fault_on = 1'b0;
 
   // EXPECTED MERGES
   typedef struct {
@@ -500,12 +510,28 @@ module zincite_itp_tb;
   localparam int WORKLOAD_COLD = 256;
   localparam int WORKLOAD_TARGETS = 128;
 
+  localparam int WORKLOAD_QUIET = 100;       // cycles without an L2 read that end the drain
+  localparam int WORKLOAD_DRAIN_LIMIT = 8000;
+
   bit [44:0]   hot_pages[$];
   bit [44:0]   cold_pages[$];
   bit [45:0]   cold_lines [bit [44:0]];
   int unsigned cold_next = 0;
   bit          side_traffic_on = 1'b0;
   bit          buffer_stream_on = 1'b0;
+
+  // UNPACED MISSES
+  // Two more windows offer a request in every cycle with the misses drawn at random, whatever the
+  // block's state: a warm page among the first UNPACED_WARM hot pages, or once in UNPACED_ODDS a
+  // cold page whose PDE-level entry the walk cache holds, so that each walk reads one line.
+  localparam int UNPACED_WARM = 48;
+  localparam int UNPACED_ODDS = 16;
+  localparam int UNPACED_ENTRIES = 8;       // PDE-level entries of each window
+  localparam int UNPACED_PAGES = 32;        // cold pages of each entry, one leaf line each
+
+  bit          unpaced_on = 1'b0;
+  bit [44:0]   unpaced_cold[$];
+  int unsigned unpaced_next = 0;
 
   // A walk response leaves the response pins only in a cycle without a hit, which at one request
   // a cycle is the cycle of a later miss. So a cold page is offered only to keep WORKLOAD_MISSES
@@ -517,6 +543,16 @@ module zincite_itp_tb;
     int     cold_out = 0;
     int     waiting = 0;
     int     freeing = 0;
+    item.asid = ASID_A;
+    if (unpaced_on) begin
+      if ($urandom_range(UNPACED_ODDS - 1, 0) == 0 && unpaced_next < unpaced_cold.size()) begin
+        item.vpn = unpaced_cold[unpaced_next];
+        unpaced_next++;
+      end else begin
+        item.vpn = hot_pages[$urandom_range(UNPACED_WARM - 1, 0)];
+      end
+      return item;
+    end
     foreach (u_scoreboard.outstanding[i])
       if (!u_scoreboard.outstanding[i].hot) begin
         cold_out++;
@@ -530,7 +566,6 @@ module zincite_itp_tb;
         cold_out++;
         freeing++;
       end
-    item.asid = ASID_A;
     if ((cold_out < WORKLOAD_MISSES || waiting > freeing) && cold_next < cold_pages.size()) begin
       item.vpn = cold_pages[cold_next];
       cold_next++;
@@ -1138,6 +1173,56 @@ module zincite_itp_tb;
       fill_buffer_positions();
       way_choice();
       pde_fill_tree();
+      response_wait();
+    endtask
+
+    // RESPONSE WAIT BOUND
+    // A miss, then a hit on one warm page in every cycle that the port takes it. The walk answer
+    // has no response ahead of it and must be offered within RESPONSE_WAIT cycles of the L2 line
+    // that ends its walk, however long the hits go on.
+    localparam int RESPONSE_WAIT = 48;
+    localparam int RESPONSE_WAIT_HITS = 3000;
+
+    static task automatic response_wait();
+      bit [44:0]   warm = vpn_at(30, 0, 0, 0, 0);
+      bit [44:0]   miss = vpn_at(30, 0, 0, 0, 64);
+      bit [45:0]   line;
+      int unsigned taken;
+      longint      waited;
+
+      fast_l2(10);
+      map4k(ASID_A, warm);
+      map4k(ASID_A, miss);
+      line = leaf_of(ASID_A, miss);
+      expect_walk(ASID_A, warm, -1, "response wait: warm page");
+      wait_cycles(40);
+      expect_hit(ASID_A, warm, "response wait: warm page");
+      wait_cycles(10);
+
+      // miss first, then the hit stream
+      taken = u_scoreboard.accepted;
+      offer(ASID_A, miss);
+      for (int i = 0; i <= RESPONSE_WAIT_HITS; i++) begin
+        while (offers.size() < 2)
+          offer(ASID_A, warm);
+        @(posedge core_clk);
+      end
+      drain("response wait");
+      $display("response wait: %0d requests accepted in the %0d cycles from the miss", u_scoreboard.accepted - taken,
+               RESPONSE_WAIT_HITS + 1);
+
+      if (u_l2.reads_of_line(line) != 1 || u_l2.answer_age(line) < 0
+          || !u_scoreboard.last_offered.exists({ASID_A, miss})) begin
+        bench_fail($sformatf("response wait: the miss read its leaf line %0d times and was %0sanswered",
+                             u_l2.reads_of_line(line), u_scoreboard.last_offered.exists({ASID_A, miss}) ? "" : "not "));
+      end else begin
+        waited = u_scoreboard.last_offered[{ASID_A, miss}] - u_l2.answered_at[longint'(line)];
+        $display("response wait: the walk answer was offered %0d cycles after its leaf line arrived", waited);
+        if (waited > RESPONSE_WAIT)
+          bench_fail($sformatf("response wait: the walk answer was offered %0d cycles after its leaf line arrived, the bound is %0d",
+                               waited, RESPONSE_WAIT));
+      end
+      fast_l2(20);
     endtask
 
     // R1: two ASIDs map one VA to different PPNs, with a context switch while a walk of the
@@ -2326,6 +2411,100 @@ module zincite_itp_tb;
       // back and two more misses accepted
       mbist_run(vpn_at(19, 0, 0, 3, 0), 1'b0, page);
       mbist_run(vpn_at(19, 0, 0, 4, 0), 1'b1, page);
+      mbist_status_core_reset();
+    endtask
+
+    // MBIST STATUS ACROSS A CORE RESET
+    // A run ends with a fail bit and start held high, so done is high. The core reset then falls
+    // alone right after the TAP enters Select-DR-Scan with MBIST_STATUS in the IR, and the capture
+    // two TCK edges later sees done still high through the TAP's synchronizer. Every capture that
+    // shows done, in the reset and after it, must carry the fail bits of the run. With start still
+    // high the block runs MBIST again after the reset, which finds the same fault.
+    localparam int  STATUS_CAPTURES = 12;     // one every 17 TCK
+    localparam int  STATUS_RESET_CYCLES = 1200;
+    localparam real STATUS_FIRST_NS = 80.0;   // two TCK periods
+
+    static task automatic mbist_status_core_reset();
+      bit          done;
+      bit [11:0]   fail;
+      bit [11:0]   run_fail;
+      bit [63:0]   captured[$];
+      realtime     captured_at[$];
+      int          polls = 0;
+      int unsigned shown = 0;
+      int unsigned wrong = 0;
+      string       first_wrong = "";
+      bit [44:0]   page = vpn_at(19, 0, 0, 5, 0);
+
+      // a run that ends with a fail bit
+      map4k(ASID_A, page);
+      macro_fault_on = 1'b1;
+      mbist_window = 1'b1;
+      mbist_start_level(1'b1);
+      done = 1'b0;
+      while (!done && polls < 30) begin
+        mbist_status(done, fail);
+        polls++;
+      end
+      run_fail = fail;
+      if (!done)
+        bench_fail("MBIST with a faulty macro never reported done");
+      else if (run_fail != 12'(1 << FAULT_MACRO))
+        bench_fail($sformatf("MBIST with a fault in macro %0d reported fail bits %b", FAULT_MACRO, run_fail));
+
+      // core reset as the TAP enters Select-DR-Scan, then back-to-back captures
+      fork
+        begin
+          @(u_tap.dr_selected);
+          pulse_core_reset(STATUS_RESET_CYCLES);
+        end
+      join_none
+      u_tap.shift_dr_repeat(13, STATUS_CAPTURES, captured, captured_at);
+      while (core_in_reset)
+        @(posedge core_clk);
+
+      if (captured_at.size() == 0 || captured_at[0] < core_reset_fell || captured_at[0] - core_reset_fell > STATUS_FIRST_NS) begin
+        bench_fail("MBIST status across a core reset: the first capture did not fall within two TCK edges of the reset");
+      end else begin
+        foreach (captured[i]) begin
+          if (captured[i][0]) begin
+            shown++;
+            if (captured[i][12:1] != run_fail) begin
+              if (wrong == 0)
+                first_wrong = $sformatf("capture %0d at %0.1f ns, %0.1f ns after the core reset fell, shows done with fail bits %b",
+                                        i, captured_at[i], captured_at[i] - core_reset_fell, captured[i][12:1]);
+              wrong++;
+            end
+          end
+        end
+        $display("MBIST status across a core reset: %0d captures, %0d show done, first %0.1f ns after the reset fell",
+                 captured.size(), shown, captured_at[0] - core_reset_fell);
+        if (wrong > 0)
+          bench_fail($sformatf("MBIST status across a core reset: %0d of %0d captures that show done carry other fail bits than the run's %b; %s",
+                               wrong, shown, run_fail, first_wrong));
+      end
+
+      // the second run ends, then start falls
+      polls = 0;
+      done = 1'b0;
+      while (!done && polls < 30) begin
+        mbist_status(done, fail);
+        polls++;
+      end
+      if (!done)
+        bench_fail("MBIST started by the level held across a core reset never reported done");
+      else if (fail != run_fail)
+        bench_fail($sformatf("MBIST after the core reset reported fail bits %b, the fault gives %b", fail, run_fail));
+      macro_fault_on = 1'b0;
+      mbist_start_level(1'b0);
+      wait_cycles(40);
+      mbist_status(done, fail);
+      if (done)
+        bench_fail("MBIST done stays high after start fell");
+      mbist_window = 1'b0;
+      send_context(ASID_A, root_a);
+      expect_walk(ASID_A, page, -1, "walk after MBIST across a core reset");
+      expect_hit(ASID_A, page, "hit after MBIST across a core reset");
     endtask
 
     static task automatic mbist_run(bit [44:0] warm, bit loaded, bit [44:0] page[20]);
@@ -3265,6 +3444,89 @@ module zincite_itp_tb;
       return total;
     endfunction
 
+    // Cold pages of unpaced window w: UNPACED_PAGES pages in each of PDE-level entries 80 + 8w to
+    // 87 + 8w, trained as the paced cold pages are, and one warm page in each entry whose walk fills
+    // that entry. The sets hold a hot page's entry and these two windows' only.
+    static task automatic unpaced_tables(int window, output bit [44:0] warm[UNPACED_ENTRIES]);
+      bit [39:0] source;
+      int        c = 0;
+      unpaced_cold.delete();
+      unpaced_next = 0;
+      for (int page = 0; page < UNPACED_PAGES; page++)
+        for (int entry = 0; entry < UNPACED_ENTRIES; entry++) begin
+          bit [44:0] vpn = vpn_at(3, 0, 4, 80 + UNPACED_ENTRIES * window + entry, 128 + 8 * (page % 16) + 256 * (page / 16));
+          source = vpn >> 5;
+          map4k(ASID_A, vpn);
+          memory.set_payload(root_a, vpn,
+                             slot(1, 2'd3, 16'(workload_target(2 * c % WORKLOAD_TARGETS) - source))
+                             | slot(2, 2'd2, 16'(workload_target((2 * c + 1) % WORKLOAD_TARGETS) - source)));
+          unpaced_cold.push_back(vpn);
+          c++;
+        end
+      for (int entry = 0; entry < UNPACED_ENTRIES; entry++) begin
+        warm[entry] = vpn_at(3, 0, 4, 80 + UNPACED_ENTRIES * window + entry, 132);
+        map4k(ASID_A, warm[entry]);
+      end
+    endtask
+
+    // until the L2 has seen no read for WORKLOAD_QUIET cycles
+    static task automatic l2_quiet(string what);
+      int unsigned quiet = 0;
+      int unsigned waited = 0;
+      int unsigned reads_seen;
+      while (quiet < WORKLOAD_QUIET && waited < WORKLOAD_DRAIN_LIMIT) begin
+        reads_seen = u_l2.reads_total;
+        @(posedge core_clk);
+        waited++;
+        quiet = (u_l2.reads_total == reads_seen && u_l2.outstanding() == 0) ? quiet + 1 : 0;
+      end
+      if (quiet < WORKLOAD_QUIET)
+        bench_fail($sformatf("%s: walks still running %0d cycles on", what, waited));
+    endtask
+
+    // The FTQ stream runs in both windows, so that they differ in the three enables only.
+    static task automatic unpaced_window(int window, bit prefetch, output real rate);
+      bit [44:0]   warm[UNPACED_ENTRIES];
+      int unsigned taken;
+      int unsigned reads_prior;
+      string       what = $sformatf("workload unpaced, prefetch %0s", prefetch ? "on" : "off");
+
+      // PDE-level entries, filled with the prefetchers off
+      set_ctrl(1'b0, 1'b0, 1'b0);
+      unpaced_tables(window, warm);
+      foreach (warm[entry])
+        expect_walk(ASID_A, warm[entry], -1, $sformatf("%s: PDE-level entry %0d", what, entry));
+      set_ctrl(prefetch, prefetch, prefetch);
+      l2_quiet(what);
+
+      // window
+      fetch_on = 1'b1;
+      fork
+        workload_fetch();
+      join_none
+      @(posedge core_clk);
+      u_scoreboard.hit_latency_max = 0;
+      taken = u_scoreboard.accepted;
+      reads_prior = u_l2.reads_total;
+      unpaced_on = 1'b1;
+      workload_on = 1'b1;
+      wait_cycles(WORKLOAD_WINDOW);
+      rate = real'(u_scoreboard.accepted - taken) / real'(WORKLOAD_WINDOW);
+      workload_on = 1'b0;
+      unpaced_on = 1'b0;
+      fetch_on = 1'b0;
+      $display("%s: %0d requests in %0d cycles, %0d cold, %0d L2 reads, hits answered in at most %0d cycles", what,
+               u_scoreboard.accepted - taken, WORKLOAD_WINDOW, unpaced_next, u_l2.reads_total - reads_prior,
+               u_scoreboard.hit_latency_max);
+      if (unpaced_next >= unpaced_cold.size())
+        bench_fail($sformatf("%s: all %0d cold pages were used", what, unpaced_cold.size()));
+      if (u_scoreboard.hit_latency_max > 4)
+        bench_fail($sformatf("%s: a hit was answered after %0d cycles, the specification allows 4", what,
+                             u_scoreboard.hit_latency_max));
+      drain(what);
+      l2_quiet(what);
+    endtask
+
     static task automatic test_workload();
       bit [31:0]   prior[8];
       bit [31:0]   after[8];
@@ -3273,13 +3535,19 @@ module zincite_itp_tb;
       int unsigned reads_prior;
       int unsigned pde_prior;
       longint      reads_held = 0;
+      real         rate_paced;
       real         rate;
+      real         rate_plain;
       realtime     load_start;
       realtime     load_end;
       realtime     idle_start;
-      int unsigned quiet;
-      int unsigned waited;
+      realtime     idle_end = 0;
+      int unsigned quiet = 0;
       int unsigned reads_seen;
+      int unsigned reads_idle = 0;
+      int unsigned idle_reads = 0;
+      int unsigned drain_cycles = 0;
+      int unsigned side_cycles = 0;
 
       for (int i = 0; i < 128; i++) begin
         hot_pages.push_back(vpn_at(2, 0, 0, 128 + i, i));
@@ -3324,42 +3592,52 @@ module zincite_itp_tb;
         @(posedge core_clk);
         reads_held += u_l2.outstanding();
       end
-      rate = real'(u_scoreboard.accepted - taken) / real'(WORKLOAD_WINDOW);
+      rate_paced = real'(u_scoreboard.accepted - taken) / real'(WORKLOAD_WINDOW);
       load_end = $realtime;
       workload_on = 1'b0;
       fetch_on = 1'b0;
       side_traffic_on = 1'b0;
+
+      // idle window: clocks running, no requests
+      // It opens at the edge that takes the last request of the load window, and the FTQ beats
+      // still queued are withdrawn. Walks queued during the load run on into it, as do the
+      // register and TAP accesses in flight when the load ended. Each cycle is sampled just
+      // after its closing edge, once the L2 model has counted that edge's read.
+      #0.05;
+      beats.delete();
+      while (offers.size() > 0) begin
+        @(posedge core_clk);
+        #0.05;
+      end
+      idle_start = $realtime - 0.05;
+      reads_idle = u_l2.reads_total;
+      for (int cycles = 1; cycles <= WORKLOAD_IDLE || (drain_cycles == 0 && cycles <= WORKLOAD_DRAIN_LIMIT); cycles++) begin
+        reads_seen = u_l2.reads_total;
+        @(posedge core_clk);
+        #0.05;
+        quiet = (u_l2.reads_total == reads_seen && u_l2.outstanding() == 0) ? quiet + 1 : 0;
+        if (quiet == WORKLOAD_QUIET && drain_cycles == 0)
+          drain_cycles = cycles;
+        if (side_cycles == 0 && !u_ahb.busy() && !u_tap.busy())
+          side_cycles = cycles;
+        if (cycles == WORKLOAD_IDLE) begin
+          idle_end = $realtime - 0.05;
+          idle_reads = u_l2.reads_total - reads_idle;
+        end
+      end
+      if (drain_cycles == 0)
+        bench_fail($sformatf("workload: walks still running %0d cycles after the last request", WORKLOAD_DRAIN_LIMIT));
+      $display("workload: the register and TAP accesses of the load window ended %0d cycles into the idle window",
+               side_cycles);
       while (u_ahb.busy() || u_tap.busy())
         @(posedge core_clk);
       drain("workload");
-      // Prefetch walks queued during the load window go on after the last
-      // request, so the idle window waits until the L2 has seen no read for a
-      // while.
-      quiet = 0;
-      waited = 0;
-      while (quiet < 100 && waited < 4000) begin
-        reads_seen = u_l2.reads_total;
-        @(posedge core_clk);
-        waited++;
-        quiet = (u_l2.reads_total == reads_seen && u_l2.outstanding() == 0) ? quiet + 1 : 0;
-      end
-      if (quiet < 100)
-        bench_fail($sformatf("workload: prefetch walks still running %0d cycles after the last request", waited));
-      wait_cycles(100);
       snapshot(after);
-
-      // idle window: clocks running, no requests, no walks
-      idle_start = $realtime;
-      reads_seen = u_l2.reads_total;
-      wait_cycles(WORKLOAD_IDLE);
-      if (u_l2.reads_total != reads_seen)
-        bench_fail($sformatf("workload: %0d L2 reads in the idle window", u_l2.reads_total - reads_seen));
-      $display("FIGURE drain_cycles %0d", waited);
 
       // Fills are produced by demand and lookahead walks (one page each) and delta walks (the 32
       // pages of a region, all mapped here). Those not dropped are written.
       produced = (after[2] - prior[2]) + (after[3] - prior[3]) + 32 * (after[4] - prior[4]);
-      $display("FIGURE requests_per_cycle %0.3f", rate);
+      $display("FIGURE requests_per_cycle_paced %0.3f", rate_paced);
       $display("FIGURE hit_latency_max %0d", u_scoreboard.hit_latency_max);
       $display("FIGURE walks_outstanding_max %0d", u_l2.reads_outstanding_max);
       $display("FIGURE reads_outstanding_mean %0.2f", real'(reads_held) / real'(WORKLOAD_WINDOW));
@@ -3372,17 +3650,25 @@ module zincite_itp_tb;
       $display("FIGURE walks_delta %0d", after[4] - prior[4]);
       $display("FIGURE merges_sent %0d", after[6] - prior[6]);
       $display("FIGURE merges_dropped %0d", after[7] - prior[7]);
+      $display("FIGURE drain_cycles %0d", drain_cycles);
+      $display("FIGURE idle_l2_reads %0d", idle_reads);
       $display("FIGURE load_start_ns %0d", longint'(load_start));
       $display("FIGURE load_end_ns %0d", longint'(load_end));
       $display("FIGURE idle_start_ns %0d", longint'(idle_start));
-      $display("FIGURE idle_end_ns %0d", longint'($realtime));
-      if (rate < 1.0)
-        $display("workload: requests per cycle %0.3f is under the specification's 1.0", rate);
+      $display("FIGURE idle_end_ns %0d", longint'(idle_end));
       if (u_scoreboard.hit_latency_max > 4)
         bench_fail($sformatf("workload: a hit was answered after %0d cycles, the specification allows 4",
                              u_scoreboard.hit_latency_max));
       if (u_scoreboard.hits_timed == 0)
         bench_fail("workload: no hit was timed");
+
+      // unpaced windows, with the prefetchers as configured above and then without them
+      unpaced_window(0, 1'b1, rate);
+      unpaced_window(1, 1'b0, rate_plain);
+      $display("FIGURE requests_per_cycle %0.3f", rate);
+      $display("FIGURE requests_per_cycle_plain %0.3f", rate_plain);
+      if (rate < 1.0)
+        $display("workload: requests per cycle %0.3f is under the specification's 1.0", rate);
     endtask
   endclass
 
@@ -3438,3 +3724,33 @@ module zincite_itp_tb;
   end
 
 endmodule
+
+// Read port stuck at 1 for the MBIST runs: bound into every 256x64 macro model, it acts in the one
+// whose instance path names the prefetch TLB's way-1 translation macro. The path is searched as
+// text, so that the flattened names of a netlist match as well. The whole word is forced, since a
+// second writer of the model's array or a forced part of its output is refused by some simulators.
+module itp_macro_fault;
+
+  localparam string MACRO_PATH = "u_data1.u_macro";
+
+  bit    selected = 1'b0;
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    for (int i = 0; i + MACRO_PATH.len() <= path.len(); i++)
+      if (path.substr(i, i + MACRO_PATH.len() - 1) == MACRO_PATH)
+        selected = 1'b1;
+  end
+
+  always @(zincite_itp_tb.macro_fault_on)
+    if (selected) begin
+      if (zincite_itp_tb.macro_fault_on)
+        force fakeram_256x64.rd_out = '1;
+      else
+        release fakeram_256x64.rd_out;
+    end
+
+endmodule
+
+bind fakeram_256x64 itp_macro_fault u_fault ();
