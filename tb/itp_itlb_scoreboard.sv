@@ -157,7 +157,9 @@ module itp_itlb_scoreboard
     rsp_now = {itlb_rsp_va, itlb_rsp_asid, itlb_rsp_ppn, itlb_rsp_attr, itlb_rsp_size, itlb_rsp_fault, itlb_rsp_retry};
 
     if (!enable || in_reset) begin
-      // A core reset drops every request in flight without an answer.
+      // A core reset drops every request in flight without an answer. in_reset is seen from the
+      // edge after the one at which the readies and valids fall, so a transfer at that edge or
+      // before still counts.
       outstanding.delete();
       rsp_pending = 1'b0;
       accepted_since_reset = 0;

@@ -115,7 +115,6 @@ module zincite_itp_tb;
   bit          monitors_on = 1'b0;
   bit          core_in_reset = 1'b1;
   bit          flush_seen = 1'b0;
-  int unsigned reset_cycles = 0;
   longint      reset_end_cycle = 0;
   longint      context_cycle = 0;
   longint      inval_cycle = 0;
@@ -239,15 +238,24 @@ module zincite_itp_tb;
   bit [39:0] root_b;
 
   // RESET TRACKING
-  // The core side counts as in reset from the pin until the L2 flush handshake has ended.
+  // The core pin passes two synchronizer stages, so the core logic takes the reset at the third
+  // core_clk edge after the pin falls, or at the first in test mode, where the pin acts directly.
+  // A transfer at that edge or before still happens at the pins. The core side counts as in
+  // reset from that edge until the L2 flush handshake has ended.
+  logic [1:0] core_pin_low = '0;    // pin low at the last two edges, the latest in bit 0
+  logic       core_reset_taken;
+  bit         core_reset_held = 1'b0;  // the core logic took the reset at the last edge
+
+  assign core_reset_taken = test_mode ? !core_rst_n : core_pin_low[1];
+
   always @(posedge core_clk) begin
     cycle++;
-    if (!core_rst_n) begin
+    core_pin_low <= {core_pin_low[0], !core_rst_n};
+    core_reset_held <= core_reset_taken;
+    if (core_reset_taken) begin
       core_in_reset <= 1'b1;
       flush_seen <= 1'b0;
-      reset_cycles <= reset_cycles + 1;
     end else if (core_in_reset) begin
-      reset_cycles <= 0;
       if (l2_flush_req === 1'b1)
         flush_seen <= 1'b1;
       if (flush_seen && l2_flush_req === 1'b0 && l2_flush_ack === 1'b0) begin
@@ -264,16 +272,22 @@ module zincite_itp_tb;
 
   always @(posedge core_clk) begin
     if (monitors_on) begin
-      if (core_in_reset && (core_rst_n || reset_cycles >= 1)) begin
+      if (core_in_reset) begin
         if ({ftq_ready, redir_ready, itlb_req_ready, itlb_inv_ready, itlb_ctx_ready, l2_rsp_ready} !== 6'b0)
           bench_fail($sformatf("a ready output is high while the core logic is in reset (ftq, redir, req, inv, ctx, l2_rsp: %b)",
                                {ftq_ready, redir_ready, itlb_req_ready, itlb_inv_ready, itlb_ctx_ready, l2_rsp_ready}));
         if ({itlb_rsp_valid, l2_req_valid, l2_mrg_valid} !== 3'b0)
-          bench_fail("a valid output is high while the core logic is in reset");
-        if (!core_rst_n && l2_flush_req !== 1'b1)
-          bench_fail("l2_flush_req is low while the core reset is asserted");
+          bench_fail($sformatf("a valid output is high while the core logic is in reset (rsp, l2_req, l2_mrg: %b)",
+                               {itlb_rsp_valid, l2_req_valid, l2_mrg_valid}));
       end
-      if (core_rst_n || reset_cycles >= 2)
+      // l2_flush_req rises with the reset of the core logic and stays high while the synchronized
+      // reset holds.
+      if (core_reset_held && l2_flush_req !== 1'b1)
+        bench_fail("l2_flush_req is low while the synchronized core reset is asserted");
+      if (!core_in_reset && l2_flush_req !== 1'b0)
+        bench_fail("l2_flush_req is high before the core logic takes the reset");
+      // Outputs are known once a reset has reached the logic.
+      if (!core_in_reset || core_rst_n || core_reset_held)
         if ($isunknown(core_controls))
           bench_fail($sformatf("core control outputs unknown after reset: %b", core_controls));
       // The block leaves reset a few cycles after the handshake, when these first rise.
@@ -281,21 +295,28 @@ module zincite_itp_tb;
         fetch_ports_open <= 1'b0;
       else if (ftq_ready === 1'b1 && redir_ready === 1'b1)
         fetch_ports_open <= 1'b1;
-      if (core_rst_n && !core_in_reset && fetch_ports_open && !mbist_window
+      if (!core_in_reset && fetch_ports_open && !mbist_window
           && (ftq_ready !== 1'b1 || redir_ready !== 1'b1 || itlb_ctx_ready !== 1'b1))
         bench_fail("ftq_ready, redir_ready or itlb_ctx_ready low out of reset and MBIST");
     end
   end
 
-  int unsigned fab_reset_cycles = 0;
+  // The registers take the fabric pin through two synchronizer stages on fab_clk, or straight
+  // from the pin on core_clk in test mode.
+  logic [1:0] fab_pin_low = '0;
+  logic       fab_reset_taken;
+  bit         fab_reset_held = 1'b0;
   int unsigned tap_reset_cycles = 0;
 
-  always @(posedge fab_clk) begin
-    fab_reset_cycles = fab_rst_n ? 0 : fab_reset_cycles + 1;
+  assign fab_reset_taken = test_mode ? !fab_rst_n : fab_pin_low[1];
+
+  always @(posedge ahb_clk) begin
     if (monitors_on && !fab_in_reset && $isunknown({ahb_hreadyout, ahb_hresp}))
       bench_fail("AHB outputs unknown after the fabric reset");
-    if (monitors_on && fab_reset_cycles >= 3 && ahb_hreadyout !== 1'b0)
+    if (monitors_on && fab_reset_held && ahb_hreadyout !== 1'b0)
       bench_fail("ahb_hreadyout is not low during the fabric reset");
+    fab_pin_low <= {fab_pin_low[0], !fab_rst_n};
+    fab_reset_held <= fab_reset_taken;
   end
 
   always @(posedge tck) begin
@@ -452,11 +473,12 @@ module zincite_itp_tb;
     end
   end
 
-  // The model takes the reset context of the block when the reset pin falls.
-  realtime core_reset_fell = 0;
+  // The model takes the reset context of the block once the edge at which the core logic takes
+  // the reset has been sampled, so that a context transfer at that edge is lost with the rest.
+  realtime core_reset_at = 0;
 
-  always @(negedge core_rst_n) begin
-    core_reset_fell = $realtime;
+  always @(posedge core_in_reset) begin
+    core_reset_at = $realtime;
     if (monitors_on) begin
       model.set_context(12'h000, 40'h0);
       model.forget_record();
@@ -2134,6 +2156,7 @@ module zincite_itp_tb;
       bit [44:0]   fetch[4];
       bit [31:0]   counts[8];
       int unsigned dropped;
+      int unsigned taken;
 
       for (int i = 0; i < 8; i++) begin
         hot[i] = vpn_at(16, 0, 0, 0, i);
@@ -2164,11 +2187,18 @@ module zincite_itp_tb;
       wait_outstanding(2, "reads before the core reset");
       dropped = u_l2.reads_dropped;
 
+      // Requests taken until the readies fall are lost with the reset and get no response.
       fork
         pulse_core_reset(6);
       join_none
-      while (core_rst_n !== 1'b0)
+      @(negedge core_rst_n);
+      taken = u_scoreboard.accepted;
+      req_gap_pct = 0;
+      offer(ASID_A, hot[7]);
+      while (!core_in_reset)
         @(posedge core_clk);
+      if (u_scoreboard.accepted == taken)
+        bench_fail("core reset: no request transferred between the fall of the pin and the fall of the readies");
       offers.delete();
       offer(ASID_A, hot[0]);
       u_l2.latency_min = 20;
@@ -2463,7 +2493,7 @@ module zincite_itp_tb;
       while (core_in_reset)
         @(posedge core_clk);
 
-      if (captured_at.size() == 0 || captured_at[0] < core_reset_fell || captured_at[0] - core_reset_fell > STATUS_FIRST_NS) begin
+      if (captured_at.size() == 0 || captured_at[0] < core_reset_at || captured_at[0] - core_reset_at > STATUS_FIRST_NS) begin
         bench_fail("MBIST status across a core reset: the first capture did not fall within two TCK edges of the reset");
       end else begin
         foreach (captured[i]) begin
@@ -2471,14 +2501,14 @@ module zincite_itp_tb;
             shown++;
             if (captured[i][12:1] != run_fail) begin
               if (wrong == 0)
-                first_wrong = $sformatf("capture %0d at %0.1f ns, %0.1f ns after the core reset fell, shows done with fail bits %b",
-                                        i, captured_at[i], captured_at[i] - core_reset_fell, captured[i][12:1]);
+                first_wrong = $sformatf("capture %0d at %0.1f ns, %0.1f ns after the core logic took the reset, shows done with fail bits %b",
+                                        i, captured_at[i], captured_at[i] - core_reset_at, captured[i][12:1]);
               wrong++;
             end
           end
         end
-        $display("MBIST status across a core reset: %0d captures, %0d show done, first %0.1f ns after the reset fell",
-                 captured.size(), shown, captured_at[0] - core_reset_fell);
+        $display("MBIST status across a core reset: %0d captures, %0d show done, first %0.1f ns after the core logic took the reset",
+                 captured.size(), shown, captured_at[0] - core_reset_at);
         if (wrong > 0)
           bench_fail($sformatf("MBIST status across a core reset: %0d of %0d captures that show done carry other fail bits than the run's %b; %s",
                                wrong, shown, run_fail, first_wrong));
