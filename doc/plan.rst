@@ -968,28 +968,44 @@ Sustained workload
 ------------------
 
 The sustained testbench run (``+test=workload``) offers an ITLB request in every
-cycle of a 2,000-cycle window, with lookahead, delta prediction and learning
+cycle of three 2,000-cycle windows. Lookahead, delta prediction and learning are
 enabled through the registers (threshold 2, depth limit 3, ``la_limit`` of
-``NUM_WALKERS`` - 2). Most requests hit 128 warmed pages. Cold pages, one in
-each of 256 regions of 128 KB, are offered so that four demand walks stay in
-flight, plus one when an answered walk waits at the response port and no
-recent miss will free its slot. That gives about one miss in 15 requests,
-close to the workload's share of one in 16. The page tables are trained: each
-leaf line of a cold region names two delta targets (confidence 3 and 2), so
-every demand leaf gives two candidates and one learning merge, and line 0 of
-each target region names another target, so chained walks reach depth 3. The
-128 target regions fall into two PDE-level walk-cache sets, eight tags against
-four ways, so their walks keep missing and filling that level. An FTQ stream
-enters a new page every eight beats for the lookahead walks, and counter
-snapshots and TAP reads run in the background. The L2 model answers every read
-20 cycles after it transfers, and ``l2_mrg_ready`` and ``itlb_rsp_ready`` stay
-high. A 1,000-cycle idle window with the clocks running follows, for the idle
-power figure.
+``NUM_WALKERS`` - 2), except in the last window. The L2 model answers every read
+20 cycles after it transfers, and ``l2_req_ready``, ``l2_mrg_ready`` and
+``itlb_rsp_ready`` stay high.
 
-The four demand walks in flight are the most the traffic can hold at one
-request a cycle: a walk's response leaves only in a cycle without a hit, which
-at this rate is the cycle of a later miss, so an answered walk waits for the
-next miss before it frees its slot.
+- Load window, for full-load power. Most requests hit 128 warmed pages. Cold
+  pages, one in each of 256 regions of 128 KB, are offered so that four demand
+  walks stay in flight, plus one when an answered walk waits at the response port
+  and no recent miss will free its slot. That gives about one miss in 15
+  requests. The page tables are trained: each leaf line of a cold region names
+  two delta targets (confidence 3 and 2), so every demand leaf gives two
+  candidates and one learning merge, and line 0 of each target region names
+  another target, so chained walks reach depth 3. The 128 target regions fall
+  into two PDE-level walk-cache sets, eight tags against four ways, so their walks
+  keep missing and filling that level. An FTQ stream enters a new page every
+  eight beats for the lookahead walks, and counter snapshots and TAP reads run in
+  the background. Because these misses follow the block's state, the window's
+  rate is printed as ``requests_per_cycle_paced`` and is not the throughput
+  figure.
+- Idle window, for idle power: 1,000 cycles with the clocks running and no
+  request, from the cycle after the last request of the load window. Delta walks
+  queued during the load go on into it.
+- Two unpaced windows, for the throughput figure. Each request is for one of 48
+  warm pages, or at random with a chance of 1 in 16 for a cold page whose
+  PDE-level entry the walk cache holds, so that each such walk reads one line.
+  The first window runs with the three enables set as above
+  (``requests_per_cycle``), the second with all three cleared
+  (``requests_per_cycle_plain``).
+
+A walk response leaves the response register only in a cycle without a hit,
+which at one request a cycle is the cycle of a later miss. Misses that follow the
+block's state can keep that balance, and the load window holds four demand walks
+in flight for this reason. Random misses cannot. The answered walks queue up
+whenever misses bunch, and they then need a cycle in which no request was taken,
+which the 32-cycle wait rule or a full set of response slots forces. Since the
+response pins carry at most one response a cycle, the unpaced rate stays below
+one request a cycle whatever the depth of the response queue.
 
 We use 20 cycles for the L2. It is longer than any loop inside the block, so
 responses return out of order and joins and lingering walks are exercised. By the
@@ -999,9 +1015,10 @@ L2, 4 to the result and 8 while the result lingers), so six walkers serve about
 0.15 misses a cycle, more than twice the workload's share of one in 16. This is an
 estimate.
 
-The run checks that no hit takes more than 4 cycles and prints its figures. At six
-walkers it gave the following (testbench run ``+test=workload`` at commit
-670c879, in Verilator).
+The run checks that no hit takes more than 4 cycles and that every request gets
+its one correct response, and prints its figures. At six walkers it gave the
+following (testbench run ``+test=workload`` at commit 9cbb085, in Verilator,
+with the rates of seeds 1 to 5 run by hand beside the default seed).
 
 .. list-table::
    :header-rows: 1
@@ -1011,36 +1028,49 @@ walkers it gave the following (testbench run ``+test=workload`` at commit
      - value
      - note
    * - ``requests_per_cycle``
+     - 0.986
+     - unpaced, enables set; 0.980 to 0.987 over seeds 1 to 5
+   * - ``requests_per_cycle_plain``
+     - 0.989
+     - unpaced, enables cleared; 0.986 to 0.990 over seeds 1 to 5
+   * - ``requests_per_cycle_paced``
      - 1.000
-     - the run notes that the exact rate is just under 1.0
+     - load window
    * - ``hit_latency_max``
      - 4
      - cycles
    * - ``walks_outstanding_max``, ``reads_outstanding_mean``
      - 6, 3.59
-     - L2 reads
+     - L2 reads, load window
    * - ``walks_demand``, ``walks_lookahead``, ``walks_delta``
-     - 137, 29, 24
+     - 137, 32, 47
      -
    * - ``l2_reads``, ``pde_level_misses``
      - 463, 87
      -
    * - ``fills_written``, ``fills_dropped``
-     - 235, 699
+     - 974, 699
      - see Fill buffer
    * - ``merges_sent``, ``merges_dropped``
      - 136, 0
      -
+   * - ``idle_l2_reads``, ``drain_cycles``
+     - 108, 1,380
+     - reads in the idle window, and cycles from the last request until the L2
+       has seen no read for 100 cycles; 1,324 to 1,421 over seeds 1 to 5
 
-Demand misses come at 0.069 a cycle. The delta engine makes about 0.27
-candidates a cycle, far more than can be walked, so its candidate FIFO stays
-full, and delta walks keep the L2 response port busy with their leaf lines for
-about 38% of the window. Lookahead and delta walks share the ``la_limit``
-walkers, and a delta walk holds one for up to six reads, so the lookahead
-stream gets less walker time than it would alone (29 walks, against 198 in the
-earlier workload without delta walks). At one request a cycle most fills are
+Demand misses come at 0.069 a cycle in the load window. The delta engine makes
+far more candidates than can be walked, so its candidate FIFO stays full, and
+delta walks keep the L2 response port busy with their leaf lines for much of
+the window. Lookahead and delta walks share the ``la_limit`` walkers, and a
+delta walk holds one for up to six reads, so the lookahead stream gets less
+walker time than it would alone. At one request a cycle most fills are
 dropped, as the fill buffer's no-drop rate of about 0.82 requests a cycle
 predicts, which costs later hits and no throughput.
+
+The delta walks queued at the end of the load run on for about 1,300 cycles,
+and their 108 L2 reads fall inside the idle window. Idle power is measured over
+that window as the requirement defines idle, so it includes this drain.
 
 
 Internal interfaces
@@ -1300,8 +1330,6 @@ Every testbench run also runs on RTL in the simulator's four-state mode (make
 sim-four-state), where a control output that stays unknown after reset fails the
 bench's own checks. ``scripts/vt_share.py`` checks the SLVT share of a netlist,
 and the layout check (make check-layout) checks the chain lengths once the chains
-are stitched. Still to come are the four-state runs on the netlist, a scan shift
-simulation through every chain of the scan-inserted netlist (with ``scan_in``
-driven from the undelayed clock edge), the shift-mode clock arrival that confirms
-the stagger steps at SS, TT and FF, idle against full-load power and static IR in
-shift.
+are stitched. The checks on the layout (four-state runs on the netlist, the scan
+shift simulations, the stagger steps, idle power and static IR in shift) are the
+project scripts that ``make signoff`` runs, listed in the README.
