@@ -846,7 +846,8 @@ module itp_ptlb
                 || ev_fill_drop
                 || mbist_clear;
 
+  // Assertions wait until the reset is known, two edges after the pin.
   // The invalidation reads are scheduled into cycles that hold no lookup.
-  assert property (@(posedge clk) disable iff (rst) !(inv_read && s1_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(inv_read && s1_valid));
 
 endmodule

@@ -84,7 +84,7 @@ module itp_ptlb_rsp_queue #(
   end
 
   // The credits in the parent keep the queue from overflowing.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     held + PTR_N'(push_hit) + PTR_N'(push_walk) - PTR_N'(load_entry) <= PTR_N'(DEPTH));
 
 endmodule

@@ -389,7 +389,7 @@ module itp_walker_pool
   assign head_vpn = head_data[VPN_W-1:0];
 
   // The prefetch TLB reserves a slot for every demand it sends.
-  assert property (@(posedge gclk) disable iff (clear) !(queue_push && queue_full && !queue_pop));
+  assert property (@(posedge gclk) disable iff (clear !== 1'b0) !(queue_push && queue_full && !queue_pop));
 
   // LOOKAHEAD AND DELTA REQUESTS
   logic                la_hold_valid;

@@ -486,10 +486,10 @@ module zincite_itp_tb;
   end
 
   // MACRO FAULT
-  // While set, the prefetch TLB's way-1 translation macro (MBIST macro 3) reads all ones
-  // (itp_macro_fault below).
-  localparam int FAULT_MACRO = 3;
-  bit            macro_fault_on = 1'b0;
+  // While armed, the prefetch TLB's way-1 translation macro (MBIST macro 3) reads all ones
+  // (package itp_macro_fault of the macro model).
+  localparam int    FAULT_MACRO = 3;
+  localparam string FAULT_PATH = "u_data1.u_macro";
 
   // EXPECTED MERGES
   typedef struct {
@@ -2468,7 +2468,8 @@ module zincite_itp_tb;
 
       // a run that ends with a fail bit
       map4k(ASID_A, page);
-      macro_fault_on = 1'b1;
+      itp_macro_fault::path = FAULT_PATH;
+      itp_macro_fault::armed = 1'b1;
       mbist_window = 1'b1;
       mbist_start_level(1'b1);
       done = 1'b0;
@@ -2525,7 +2526,7 @@ module zincite_itp_tb;
         bench_fail("MBIST started by the level held across a core reset never reported done");
       else if (fail != run_fail)
         bench_fail($sformatf("MBIST after the core reset reported fail bits %b, the fault gives %b", fail, run_fail));
-      macro_fault_on = 1'b0;
+      itp_macro_fault::armed = 1'b0;
       mbist_start_level(1'b0);
       wait_cycles(40);
       mbist_status(done, fail);
@@ -3754,33 +3755,3 @@ module zincite_itp_tb;
   end
 
 endmodule
-
-// Read port stuck at 1 for the MBIST runs: bound into every 256x64 macro model, it acts in the one
-// whose instance path names the prefetch TLB's way-1 translation macro. The path is searched as
-// text, so that the flattened names of a netlist match as well. The whole word is forced, since a
-// second writer of the model's array or a forced part of its output is refused by some simulators.
-module itp_macro_fault;
-
-  localparam string MACRO_PATH = "u_data1.u_macro";
-
-  bit    selected = 1'b0;
-  string path;
-
-  initial begin
-    path = $sformatf("%m");
-    for (int i = 0; i + MACRO_PATH.len() <= path.len(); i++)
-      if (path.substr(i, i + MACRO_PATH.len() - 1) == MACRO_PATH)
-        selected = 1'b1;
-  end
-
-  always @(zincite_itp_tb.macro_fault_on)
-    if (selected) begin
-      if (zincite_itp_tb.macro_fault_on)
-        force fakeram_256x64.rd_out = '1;
-      else
-        release fakeram_256x64.rd_out;
-    end
-
-endmodule
-
-bind fakeram_256x64 itp_macro_fault u_fault ();
