@@ -40,7 +40,9 @@ global_route -start_incremental
 # Each scan_in fed its lockup latch straight from the pin unless the hold
 # repair happened to put a cell there, and sign-off's port buffer check
 # failed scan_in[1] and scan_in[10] so. Every scan_in gets a buffer beside
-# its pin, as the other inputs have, ahead of the repair.
+# its pin, as the other inputs have, ahead of the repair. A BUFx2 there
+# drove the wire to the hold buffers near the latch with 0.33 ns of slew at
+# SS, over the 0.32 ns limit, so it is a BUFx4.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach port [get_ports scan_in*] {
@@ -49,7 +51,7 @@ foreach port [get_ports scan_in*] {
     set x [expr {double([$bbox xMin] + [$bbox xMax]) / 2 / $dbu}]
     set y [expr {double([$bbox yMin] + [$bbox yMax]) / 2 / $dbu}]
     set base [string map {[ _ ] {}} $name]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] -location [list $x $y] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] -location [list $x $y] \
         -buffer_name ${base}_buffer -net_name ${base}_buffered
 }
 
