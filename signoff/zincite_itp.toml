@@ -3,13 +3,11 @@ design = "design.json"
 # Sign-off stops a tool after 60 minutes times patience. The audit of the
 # constraints runs one thread a mode after the timing runs, as many at once
 # as sign-off's memory allowance lets. In the whole runs of
-# runs/17_make_signoff.rst and runs/19_make_signoff.rst func's, capture's
-# and mbist's took 62 to 71 minutes (140 for func's in
-# runs/13_whole_signoff.rst): 180 minutes covers
-# them. Shift's would take about 11 hours alone, which no
-# allowance of practical length serves (signoff/pending); at 3 it
-# stops after 180 minutes and the whole run ends.
-patience = 3
+# runs/17_make_signoff.rst to runs/20_release.rst func's, capture's and
+# mbist's took 58 to 71 minutes: 120 minutes covers them. Shift's would take
+# about 11 hours alone, which no allowance of practical length serves
+# (signoff/pending); at 2 it stops after 120 minutes and the whole run ends.
+patience = 2
 
 [files]
 synth = "build/flow/synth.v"
