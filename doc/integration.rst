@@ -110,7 +110,10 @@ delays.
 Resets
 ------
 
-Each domain has an active-low reset pin that may change at any time. Behind
+Each domain has an active-low reset pin that may fall and rise at any time.
+``core_rst_n`` and ``fab_rst_n`` must stay low for at least two periods of
+their clock, since their synchronizers sample them on its edges, and a shorter
+pulse may be ignored. Behind
 the core and fabric synchronizers the scan flops reset synchronously, because
 the kit's scan flops have no reset pin, so both the assertion and the release
 of ``core_rst_n`` and ``fab_rst_n`` pass two synchronizer stages clocked in

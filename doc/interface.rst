@@ -1083,6 +1083,9 @@ Resets
        single core cycle only.
      - ``tdo`` is low.
 
+``core_rst_n`` and ``fab_rst_n`` must stay low for at least two periods of their
+clock. A shorter pulse may be ignored.
+
 A transfer at any ``core_clk`` edge up to the one at which the readies fall still
 happens at the pins. A request, invalidation, context or FTQ transfer taken then
 is lost with the rest, and so are every request and walk from before. ``ftq_ready`` and ``redir_ready`` rise in the first cycle after the core

@@ -438,7 +438,9 @@ logic must also close at 1.111 ns there, and the G3 tap in shift. ``scan_en``
 changes only while the clock is stopped low.
 
 Each domain has an active-low reset (``core_rst_n``, ``fab_rst_n``, ``trst_n``)
-that may change at any time. Behind the core and fabric synchronizers every
+that may fall and rise at any time; how long ``core_rst_n`` and ``fab_rst_n``
+must stay low is in the interface, section Resets. Behind the core and fabric
+synchronizers every
 scanned flop resets synchronously, because the kit's scan flops have no reset
 pin, and the synchronized reset also enables every clock gate of its domain. Both
 the assertion and the release of these two pins therefore pass two synchronizer
