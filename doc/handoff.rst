@@ -1,7 +1,7 @@
 Zincite-ITP hand-off views
 ==========================
 
-``zincite_itp`` is handed to the chip as a hardened ASAP7 block of 150.714 x
+``zincite_itp`` is handed to the chip as a hardened ASAP7 block of 150.768 x
 224.640 um. The chip places it as a macro, joins its power at the M8 and M9
 straps under the bumps, times it through Liberty models or flat with its
 netlist and parasitics, and drives its 16 scan chains from the tester. Every

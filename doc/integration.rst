@@ -1,13 +1,13 @@
 Zincite-ITP integration notes
 =============================
 
-``zincite_itp`` is a flat ASAP7 hard block with 12 SRAM macros and 84,164
-standard cells after the hold ECO. Its die is 150.714 x 224.640 um, with the
+``zincite_itp`` is a flat ASAP7 hard block with 12 SRAM macros and 87,184
+standard cells after the hold ECO. Its die is 150.768 x 224.640 um, with the
 core 2.16 um inside each edge, and its core clock runs at 900 MHz. The
 behaviour at the ports is given in the Zincite-ITP interface, and the budgets
 and margins are derived in the Zincite-ITP specification. Measured figures
-come from the layout that commit 4c60d03 builds, each with the run record
-that made it.
+come from the layout that commit a024ec1 builds, judged in the run record
+Repairs run, unless a figure names another record.
 
 Clocks
 ------
@@ -26,9 +26,9 @@ clock        period                                        driven by
 
 The constraints take a setup uncertainty of 3% of each period, a hold
 uncertainty of 8 ps and 5% OCV early and late on cells and nets at every
-corner. In functional mode the core clock reaches the registers 341 to 362 ps
-after its pin at SS, with group means of 346.5 to 360.0 ps (run record Release
-1.0 run, section Own checks). The chip's timing must take that arrival, not
+corner. In functional mode the core clock reaches the scan flops 327.5 to
+353.7 ps after its pin at SS, with group means of 335.5 to 347.0 ps (run
+record Repairs run, section Project scripts). The chip's timing must take that arrival, not
 the pin, as the block's clock edge, because the port budgets below count from
 it.
 
@@ -53,15 +53,15 @@ group selects its tap while ``test_mode`` and ``scan_en`` are both high, and
 the undelayed clock otherwise. G0 passes through a mux as well, which gives
 all four groups the same cell delay. The arrivals below are the late rising
 edges at the mux outputs without derate (``make check-stagger``, run record
-Release 1.0 run). The check fails a step at SS more than 10%
+Repairs run). The check fails a step at SS more than 10%
 away from 250 ps.
 
 ====== ======== ======== ======== ======== ===================
 corner G0 (ps)  G1 (ps)  G2 (ps)  G3 (ps)  steps (ps)
 ====== ======== ======== ======== ======== ===================
-SS     119.9    354.6    613.1    859.3    234.7, 258.5, 246.2
-TT     85.1     250.6    430.3    602.6    165.5, 179.7, 172.3
-FF     64.9     193.7    331.5    464.5    128.8, 137.8, 133.0
+SS     116.6    380.3    650.5    910.2    263.7, 270.2, 259.7
+TT     85.4     268.9    456.4    637.0    183.5, 187.5, 180.6
+FF     67.2     207.4    350.1    488.4    140.2, 142.7, 138.3
 ====== ======== ======== ======== ======== ===================
 
 The group muxes and the fabric clock mux are plain AND-OR cells without glitch
@@ -104,7 +104,7 @@ shift simulation of the final netlist flushes all 16 chains (``make
 scan-sim``). The timed shift simulation (``make scan-sim-timed``) shifts a
 random pattern through all 16 chains with the layout's delays at FF, with
 ``scan_in`` changed at the ``core_clk`` edge at the pin, and every chain
-passes (run record Release 1.0 run). SS and TT are not simulated with
+passes (run record Repairs run). SS and TT are not simulated with
 delays.
 
 Resets
@@ -237,7 +237,11 @@ a 16 um pad. One column runs down the channel of the PDE-level macros and one
 row across the middle of the prefetch-TLB macros, so that each group of
 macros has a bump of each rail nearby. On the current die this gives 15
 bumps, 8 of VDD and 7 of VSS, in columns at x = 32.691, 82.691 and 132.691 um
-and rows at y = 16.360, 66.360, 116.360, 166.360 and 216.360 um.
+and rows at y = 16.360, 66.360, 116.360, 166.360 and 216.360 um, as listed
+in ``signoff/zincite_itp.toml``. On the die of the repairs run the grid's M9
+straps lie 0.054 um further east (``make bump-feeds`` writes x = 32.745,
+82.745 and 132.745 um), so the listed feed points sit 0.054 um off the
+centres of their 2 um straps; the list was not rewritten for that run.
 
 Each bump feeds its rail at three points on each M9 strap of that rail under
 its pad, 48 points of VDD and 42 of VSS. ``make bump-feeds`` writes them, and
@@ -256,19 +260,19 @@ power is what each analysis was given at 1.0 times, macros included.
 workload and analysis          power   VDD, 1.0x    VSS, 1.0x    VDD, 1.25x   VSS, 1.25x
                                (mW)    (mV)         (mV)         (mV)         (mV)
 ============================== ======= ============ ============ ============ ============
-full load, sign-off            39.82   5.85 (0.84%) 5.65 (0.81%) 7.31 (1.04%) 7.06 (1.01%)
-full load, ``make ir-maps``    49.30   6.87 (0.98%) 6.42 (0.92%) 8.59 (1.23%) 8.03 (1.15%)
-shift, ``make check-shift-ir`` 19.61   2.40 (0.34%) 2.39 (0.34%) 3.00 (0.43%) 2.99 (0.43%)
+full load, sign-off            41.59   5.63 (0.80%) 7.98 (1.14%) 7.04 (1.01%) 9.98 (1.43%)
+full load, ``make ir-maps``    48.82   5.96 (0.85%) 8.39 (1.20%) 7.45 (1.06%) 10.49 (1.50%)
+shift, ``make check-shift-ir`` 19.51   2.16 (0.31%) 2.74 (0.39%) 2.70 (0.39%) 3.43 (0.49%)
 ============================== ======= ============ ============ ============ ============
 
-Every figure comes from the release layout (run record Release 1.0 run), the
-full-load rows with the testbench of commit 6e25a2c. Sign-off takes the
-standard-cell power averaged over the whole workload test (11.80 mW) and the
-macros' 28.01 mW. ``make ir-maps`` takes the standard-cell power of the load
-window alone (21.28 mW), the 2,000 cycles of the same test with a request in
-every cycle, and 28.0 mW of macros, so its figure is the higher one. Both find the worst node at the same
-clock buffer. The release record compares the two analyses. ``doc/ir_load.png``
-is drawn at 1.0 times, 49.30 mW, and ``doc/ir_shift.png`` at 1.0 times, 19.61
+Every figure comes from the layout of the run record Repairs run, the
+full-load rows with the testbench of the same commit. Sign-off takes the
+standard-cell power averaged over the whole workload test and the macros'
+28.01 mW, 41.59 mW in all. ``make ir-maps`` takes the standard-cell power of
+the load window alone (20.817 mW), the 2,000 cycles of the same test with a
+request in every cycle, and 28.0 mW of macros, so its figure is the higher
+one. The release record compares the two analyses. ``doc/ir_load.png`` is
+drawn at 1.0 times, 48.82 mW, and ``doc/ir_shift.png`` at 1.0 times, 19.51
 mW. All rows rest on the estimated macro power below.
 
 Views for the chip
@@ -302,9 +306,10 @@ Two inputs to the figures above are estimates, and they stay in the views:
   twice. The shift IR check takes 0.3 mW per macro. Power and every IR figure
   are estimates.
 
-The block is not signed off. Its release run ended SIGNOFF OPEN with
-24 checks passed and the four checks of the constraint audit open on the
-tool rows of the pending list, because shift's audit does not finish (run
-record Release 1.0 run). Shift's audit would take about 11 hours, and stands
+The block is not signed off. The repairs run ended SIGNOFF OPEN with 23
+checks passed, the four checks of the constraint audit open on the tool rows
+of the pending list, because shift's audit does not finish, and the goal of
+one request a cycle open on its row (run record Repairs run). Idle power
+misses its limit too. Shift's audit would take about 11 hours, and stands
 open with the checks that stand in for it (run record Cost of the
 constraint audit).

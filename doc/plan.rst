@@ -458,8 +458,10 @@ can arrive afterwards. What a reset of each domain alone does is tabulated in
 Each unit puts a clock gate at the root of its own clock, enabled while the unit
 is busy or in reset, with ``scan_en`` as its test enable. Data-holding flops
 (caches, queues, the line register) are written only under an enable, so an idle
-block stops most of its clock tree. This carries the idle limit of 15% of
-full-load standard-cell power.
+block stops most of its clock tree. This is how the block aims at the idle
+limit of 15% of full-load standard-cell power. It does not meet it in the
+workload, since the delta walks queued during the load run on after the last
+request and keep their units busy (section Sustained workload).
 
 
 Floorplan
@@ -542,19 +544,21 @@ a time, until the estimated macro clock arrival is 60 ps ahead of the mean
 register arrival at the slow corner or the tree has no buffer above. A gate that
 moves does not hang on the net of the tree that it chose, which would slow every
 register below that net. It hangs on a copy of that net's driver
-(``macro_clock_buffer_0`` to ``macro_clock_buffer_3``), placed beside it on the
-same input. The step does not count the copy's load or the wire to the gate, so
-the lead comes out short of 60 ps. The hold repair then puts buffers ahead of
+(``macro_clock_buffer_0`` and up, three in the layout below), placed beside it
+on the same input. A gate stops at the first buffer early enough, so the lead
+can come out above 60 ps, and the step does not count the copy's load or the
+wire to the gate, so it can also come out short. The hold repair then puts
+buffers ahead of
 the macro inputs that still miss hold, and the read cycle keeps the lead that was
 built.
 
-The figures of the four prefetch-TLB macros in the release layout are below. The
-clock arrival is the clock tree stage's own estimate at the slow corner, against
-a mean register arrival of 347.1 ps (``build/flow/logs/5_2_cts.log``). The
-buffers are those of the hold repair (named ``hold``) between each macro input
-and its driver in the final netlist. The slack is sign-off's in the release run
-(``runs/20_release.rst``), worst over func, capture and mbist, which read the
-same at these pins. In shift the macro clocks are stopped.
+The figures of the four prefetch-TLB macros in the layout of the repairs run
+(``runs/21_repairs.rst``) are below. The clock arrival is the step's own
+estimate at the slow corner once the gates have moved, against a mean register
+arrival of 334.5 ps and so a target of 274.5 ps (``build/flow/logs/5_2_cts.log``).
+The buffers are those of the hold repair (named ``hold``) between each macro
+input and its driver in the final netlist. The slack is sign-off's in the repairs run,
+worst over func, capture and mbist. In shift the macro clocks are stopped.
 
 .. list-table::
    :header-rows: 1
@@ -568,37 +572,37 @@ same at these pins. In shift the macro clocks are stopped.
      - input hold, FF (ps)
      - read setup, SS (ps)
    * - ``u_ptlb.u_data0``
-     - 302.7
-     - 44.4
-     - 13 of 74 (19 buffers)
-     - +98.5
-     - +25.4
-     - +425.7
+     - 282.0
+     - 52.5
+     - 1 of 74 (``ce_in``)
+     - +142.5
+     - +27.3
+     - +346.4
    * - ``u_ptlb.u_data1``
-     - 301.2
-     - 45.9
-     - 10 of 74 (11 buffers)
-     - +87.4
-     - +26.1
-     - +335.2
+     - 280.1
+     - 54.4
+     - 1 of 74 (``ce_in``)
+     - +161.0
+     - +25.6
+     - +507.2
    * - ``u_ptlb.u_tag0``
-     - 288.6
-     - 58.5
-     - none
-     - +135.0
-     - +22.4
-     - +139.8
+     - 278.5
+     - 56.0
+     - 1 of 74 (one ``wd_in`` bit)
+     - +152.5
+     - +24.8
+     - +185.9
    * - ``u_ptlb.u_tag1``
-     - 288.9
-     - 58.2
-     - 10 of 74 (14 buffers)
-     - +108.9
-     - +24.1
-     - +338.1
+     - 273.9
+     - 60.6
+     - 1 of 74 (``we_in``)
+     - +107.2
+     - +28.4
+     - +464.2
 
 Input setup and hold are the worst slack at the macro's input pins, and read
 setup the worst over the paths that start at its outputs. The eight walk-cache
-macros arrive at 285.1 to 301.8 ps in the same estimate, leads of 45.3 to 62.0
+macros arrive at 264.1 to 268.9 ps in the same estimate, leads of 65.6 to 70.4
 ps.
 
 Pins per edge
@@ -1019,7 +1023,7 @@ estimate.
 
 The run checks that no hit takes more than 4 cycles and that every request gets
 its one correct response, and prints its figures. At six walkers it gave the
-following (testbench run ``+test=workload`` at commit 9cbb085, in Verilator,
+following (testbench run ``+test=workload`` at commit a024ec1, in Verilator,
 with the rates of seeds 1 to 5 run by hand beside the default seed).
 
 .. list-table::

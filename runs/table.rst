@@ -29,6 +29,7 @@ no  run                 stage reached  WNS (ps) TNS (ps)  hold    overflow DRC  
 20  S5 scan_in fix      timed shift    --       --        --      --       --    --           18_timed_shift.rst
 21  whole sign-off 6    OPEN           +21.3    0         +14.7   --       0     33,856 die   19_make_signoff.rst
 22  release 1.0         OPEN           +21.3    0         +14.7   --       0     33,856 die   20_release.rst
+23  repairs             OPEN           +6.1     0         +17.2   --       0     33,869 die   21_repairs.rst
 === =================== ============== ======== ========= ======= ======== ===== ============ =========================
 
 Synthesis slack is the synthesis tool's own estimate before any repair, by ideal clocks and
@@ -36,6 +37,6 @@ fan-out wire loads. Until row 10 the stage reports (``make stage-reports``)
 extracted the wires but their timer never read the extraction
 (``runs/09_stagger_lockup_shift.rst``), so figures of rows 5 and 7 that come
 from those reports are estimates; from row 10 on the reports read it. The
-figures of rows 12, 14, 19, 21 and 22 are sign-off's; rows 19, 21 and 22 take
+figures of rows 12, 14, 19, 21, 22 and 23 are sign-off's; rows 19 and 21 to 23 take
 the worst of every end in every mode and corner, and rows 12 and 14 that of the
 path reports.
