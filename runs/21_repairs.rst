@@ -84,7 +84,9 @@ the sign-off configuration's patience and the pending list.
 ``build/`` folder at the start, beside the project's locked limits, from
 15:45 on 2026-12-22. It rebuilt every stage from synthesis to the GDS, and
 ``signoff run signoff/zincite_itp.toml -j 8 --record --out
-build/signoff/full`` started at 15:58.
+build/signoff/full`` started at 15:58. Its tools ran on CPUs 7 to 14;
+a landing check, testbench runs and the project scripts below shared the
+machine on CPUs 0 to 6.
 
 The rebuilt netlist ``build/flow/7_eco.v`` has sha256 fbfcfd0e... and
 87,184 standard cells.
